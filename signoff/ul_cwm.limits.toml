@@ -86,3 +86,8 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_mprb_per_s"
 min = 446
+
+# Outline fixed at RTL freeze: 229.50 x 298.08 um from 66% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 68410
