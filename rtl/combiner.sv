@@ -290,7 +290,6 @@ module combiner
   // Lanes, one per bank pair
   logic [LANES-1:0]                lane_rel_valid;
   logic [LANES-1:0][SUMS_W-1:0]    lane_rel_sums;
-  logic [LANES-1:0][PORTS-1:0]     lane_rel_mask;
   logic [LANES-1:0]                lane_rel_last;
   logic [LANES-1:0]                lane_duplicate;
   logic [LANES-1:0]                lane_foreign;
@@ -316,7 +315,6 @@ module combiner
       .sweep_addr   (sweep_addr),
       .rel_valid    (lane_rel_valid[k]),
       .rel_sums     (lane_rel_sums[k]),
-      .rel_mask     (lane_rel_mask[k]),
       .rel_last     (lane_rel_last[k]),
       .duplicate    (lane_duplicate[k]),
       .foreign_tag  (lane_foreign[k]),
@@ -338,15 +336,20 @@ module combiner
   end
 
   // Return release data, at most one lane a cycle
-  release_data_t                   rdat_next;
+  // The release engine takes the contributing mask from the context, so the
+  // mask field of the release data is driven as 0 and not registered.
+  logic [SUMS_W-1:0]               rdat_sums_next;
+  logic                            rdat_last_next;
+  logic [SUMS_W-1:0]               rdat_sums;
+  logic                            rdat_last;
 
   always_comb begin
-    rdat_next = '0;
+    rdat_sums_next = '0;
+    rdat_last_next = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       if (lane_rel_valid[k]) begin
-        rdat_next.sums = rdat_next.sums | lane_rel_sums[k];
-        rdat_next.mask = rdat_next.mask | lane_rel_mask[k];
-        rdat_next.last = rdat_next.last | lane_rel_last[k];
+        rdat_sums_next = rdat_sums_next | lane_rel_sums[k];
+        rdat_last_next = rdat_last_next | lane_rel_last[k];
       end
     end
   end
@@ -364,7 +367,14 @@ module combiner
   end
 
   always_ff @(posedge clk) begin
-    rdat <= rdat_next;
+    rdat_sums <= rdat_sums_next;
+    rdat_last <= rdat_last_next;
+  end
+
+  always_comb begin
+    rdat      = '0;
+    rdat.sums = rdat_sums;
+    rdat.last = rdat_last;
   end
 
   // The readers keep their own last flag

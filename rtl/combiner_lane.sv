@@ -25,7 +25,6 @@ module combiner_lane
   // Release read data
   output logic                     rel_valid,
   output logic [SUMS_W-1:0]        rel_sums,
-  output logic [PORTS-1:0]         rel_mask,
   output logic                     rel_last,
 
   // Events
@@ -214,7 +213,6 @@ module combiner_lane
   // Release results
   assign rel_valid   = add_release;
   assign rel_sums    = add_word[SUMS_W-1:0];
-  assign rel_mask    = add_word[WORD_MASK_LSB +: PORTS];
   assign rel_last    = add_last;
   assign duplicate   = add_duplicate;
   assign foreign_tag = add_foreign;

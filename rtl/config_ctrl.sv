@@ -663,13 +663,25 @@ module config_ctrl
     endcase
   end
 
+  // Select the counter of the command
+  // The loop reads only counters that exist, so an index past the last one
+  // reads 0 without indexing past the end of the array.
+  logic [31:0] counter_read;
+
+  always_comb begin
+    counter_read = 32'd0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_read |= (cmd_index == 6'(i)) ? counter_value[i] : 32'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_value <= 32'd0;
     end else begin
       case (cmd_space)
         SPACE_REG:     local_value <= reg_value;
-        SPACE_COUNTER: local_value <= (cmd_index < 6'(COUNTERS)) ? counter_value[cmd_index] : 32'd0;
+        SPACE_COUNTER: local_value <= counter_read;
         default:       local_value <= 32'd0;
       endcase
     end

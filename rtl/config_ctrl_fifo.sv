@@ -28,6 +28,7 @@ module config_ctrl_fifo #(
   logic                        head_load;
   logic                        store_take;
   logic                        store_put;
+  logic [WIDTH-1:0]            store_head;
 
   assign head_load  = pop || !head_valid;
   assign store_take = head_load && (store_count != '0);
@@ -37,6 +38,23 @@ module config_ctrl_fifo #(
     return (ptr == PTR_W'(STORE - 1)) ? '0 : ptr + PTR_W'(1);
   endfunction
 
+  // Select the oldest stored word
+  // The loop reads only entries that exist, because with three entries a
+  // two-bit pointer could otherwise index past the end.
+  always_comb begin
+    store_head = store[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_ptr == PTR_W'(i)) begin
+        store_head = store[i];
+      end
+    end
+  end
+
+  // Count the head and the stored words
+  // A word is stored only while the head is valid, so the sum is the queue
+  // length and needs no register of its own.
+  assign count = COUNT_W'(head_valid) + COUNT_W'(store_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid  <= 1'b0;
@@ -45,12 +63,11 @@ module config_ctrl_fifo #(
       read_ptr    <= '0;
       write_ptr   <= '0;
       store_count <= '0;
-      count       <= '0;
     end else begin
       // Refill the head from the ring, or straight from the input
       if (store_take) begin
         head_valid <= 1'b1;
-        head_data  <= store[read_ptr];
+        head_data  <= store_head;
         read_ptr   <= next_ptr(read_ptr);
       end else if (head_load) begin
         head_valid <= push;
@@ -66,7 +83,6 @@ module config_ctrl_fifo #(
       end
 
       store_count <= store_count + STORE_W'(store_put) - STORE_W'(store_take);
-      count       <= count + COUNT_W'(push) - COUNT_W'(pop);
     end
   end
 

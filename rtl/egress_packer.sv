@@ -61,7 +61,7 @@ module egress_packer (
   // Header register
   // A header comes once a packet, so one entry freed a cycle after it is taken is enough.
   logic                sec_held;
-  logic [127:0]        held_header;
+  logic [127:16]       held_header;
   logic                sec_take;
 
   always_ff @(posedge clk) begin
@@ -76,7 +76,7 @@ module egress_packer (
 
   always_ff @(posedge clk) begin
     if (sec_valid && sec_ready) begin
-      held_header <= sec_header;
+      held_header <= sec_header[127:16];
     end
   end
 
@@ -153,7 +153,7 @@ module egress_packer (
       IDLE: begin
         if (pick_section && can_push) begin
           beat_valid = 1'b1;
-          beat_data  = {held_header[127:16], sequence_number};
+          beat_data  = {held_header, sequence_number};
           beat_sop   = 1'b1;
           sec_take  = 1'b1;
         end
@@ -299,7 +299,7 @@ module egress_packer (
 
   // Bytes 14-15 carry the sequence number instead
   logic unused_header;
-  assign unused_header = ^held_header[15:0];
+  assign unused_header = ^sec_header[15:0];
 
   // Two-entry skid buffer at the outputs
   logic                pop;

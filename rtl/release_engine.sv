@@ -60,6 +60,9 @@ module release_engine
   state_t                    state;
   logic                      gclk;
   logic                      active;
+  logic                      header_pending;
+  logic                      data_valid;
+  logic [RECORD_DEPTH:0]     record_valid;
 
   // Gate the clock while no context is held
   clock_gate u_clock_gate (
@@ -101,7 +104,7 @@ module release_engine
   end
 
   // Build the header beat
-  logic [127:0]              header;
+  logic [127:16]             header;
   logic [8:0]                prb_count;
 
   assign prb_count = rel.hi_prb - rel.lo_prb + 9'd1;
@@ -127,7 +130,6 @@ module release_engine
   // The packer then sends the header and the records back to back, so a section
   // never holds the egress while its slots are still being read. The records of a
   // section wait for its header, because the packer takes both through registers.
-  logic                      header_pending;
   logic                      header_sent;
 
   always_ff @(posedge gclk) begin
@@ -142,11 +144,16 @@ module release_engine
 
   assign sec_valid = header_pending && record_valid[0] && !header_sent;
 
+  // Hold the header without bytes 14-15, which the packer fills with the sequence number
+  logic [127:16]             sec_header_high;
+
   always_ff @(posedge gclk) begin
     if (take) begin
-      sec_header <= header;
+      sec_header_high <= header;
     end
   end
+
+  assign sec_header = {sec_header_high, 16'd0};
 
   // Count sent packets when the header beat is taken
   always_ff @(posedge gclk) begin
@@ -336,7 +343,6 @@ module release_engine
   end
 
   // Register the release data at the engine
-  logic                      data_valid;
   logic [SUMS_W-1:0]         data_sums;
   logic                      data_last;
 
@@ -381,7 +387,6 @@ module release_engine
   );
 
   // Record queue, head at entry 0
-  logic [RECORD_DEPTH:0]                  record_valid;
   logic [RECORD_DEPTH:0][RECORD_W-1:0]    record;
   logic                                   record_push;
 

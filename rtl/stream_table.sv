@@ -226,20 +226,33 @@ module stream_table
   end
 
   // Return read data and the reservation outcome
+  // Configuration reads return the used count and the low 21 bits of the
+  // stream word, so only those are held. The other bits read as 0.
+  logic [6:0]  read_used;
+  logic [20:0] read_low;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_rvalid <= 1'b0;
-      st_rdata  <= '0;
+      read_used <= '0;
+      read_low  <= '0;
       rs_done   <= 1'b0;
       rs_ok     <= 1'b0;
     end else begin
       st_rvalid <= config_read2;
       if (config_read2) begin
-        st_rdata <= credit_rdata;
+        read_used <= credit_rdata[38:32];
+        read_low  <= credit_rdata[20:0];
       end
       rs_done <= (phase == PH_DATA) && (op == OP_RESERVE);
       rs_ok   <= fits;
     end
   end
+
+  assign st_rdata = {25'd0, read_used, 11'd0, read_low};
+
+  // Bits above the used count are always written as zero
+  logic unused_credit_bits;
+  assign unused_credit_bits = ^credit_rdata[63:39];
 
 endmodule

@@ -120,7 +120,7 @@ module time_calc
   logic [1:0]        port2;
   logic              ok2;
   logic [29:0]       nominal2;
-  logic signed [31:0] arrival2;
+  logic signed [30:0] arrival2;
   logic [PORTS-1:0]  expected2;
 
   always_ff @(posedge clk) begin
@@ -137,16 +137,21 @@ module time_calc
       ok2       <= ok1;
       nominal2  <= frame_high1 + frame_low1 + 30'(subframe_ticks1) + 30'(slot_ticks1) +
                    30'(symbol_ticks1);
-      arrival2  <= $signed({2'b00, now1}) - $signed({16'd0, age1});
+      arrival2  <= $signed({1'b0, now1}) - $signed({15'd0, age1});
       expected2 <= in_expected;
     end
   end
 
   // Compare the window offsets ahead of their use
   // The offsets change once an epoch, so each pair is compared once into a
-  // register, next to a copy of the offsets that goes with it.
+  // register, next to a copy of the offsets that goes with it. Entry [p][r]
+  // compares port p with the r-th of the other three ports.
   logic [PORTS-1:0][15:0]      offset_copy;
-  logic [PORTS-1:0][PORTS-1:0] offset_ge;
+  logic [PORTS-1:0][PORTS-2:0] offset_ge;
+
+  function automatic int other_port(input int port, input int rank);
+    return (rank < port) ? rank : rank + 1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,8 +160,8 @@ module time_calc
     end else begin
       offset_copy <= offsets;
       for (int p = 0; p < PORTS; p++) begin
-        for (int q = 0; q < PORTS; q++) begin
-          offset_ge[p][q] <= offsets[p] >= offsets[q];
+        for (int r = 0; r < PORTS - 1; r++) begin
+          offset_ge[p][r] <= offsets[p] >= offsets[other_port(p, r)];
         end
       end
     end
@@ -177,8 +182,8 @@ module time_calc
     offset_max = '0;
     for (int p = 0; p < PORTS; p++) begin
       offset_win[p] = expected2[p];
-      for (int q = 0; q < PORTS; q++) begin
-        if (q != p && expected2[q] && !offset_ge[p][q]) begin
+      for (int r = 0; r < PORTS - 1; r++) begin
+        if (expected2[other_port(p, r)] && !offset_ge[p][r]) begin
           offset_win[p] = 1'b0;
         end
       end
@@ -199,7 +204,7 @@ module time_calc
       port3    <= port2;
       ok3      <= ok2;
       nominal3 <= (nominal2 >= TIME_WRAP) ? nominal2 - TIME_WRAP : nominal2;
-      arrival3 <= arrival2[31] ? 30'(arrival2 + WRAP_S) : arrival2[29:0];
+      arrival3 <= arrival2[30] ? 30'(arrival2 + WRAP_S) : arrival2[29:0];
       extra3   <= {1'b0, deadline_base} + {1'b0, offset_max};
     end
   end
