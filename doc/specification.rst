@@ -366,6 +366,48 @@ back each chunk that the engine returned (one a cycle), subtracts the
 context's chunk count from its stream's chunks in use, and makes the context
 closed (its deadline unchanged) or, for a correction context, free.
 
+Header rate
+~~~~~~~~~~~
+
+The hub and the port readers must keep up with the densest header traffic
+that the four links can carry. That traffic is one-PRB sections packed 32 to
+a frame, the most that a frame may carry, because each section then brings
+only its own 4-byte header and 28-byte PRB and a small share of the frame's
+overhead. A frame with a VLAN tag costs 54 bytes on the link besides its
+sections: 8 of preamble and start delimiter, 14 of Ethernet header, 4 of VLAN
+tag, 8 of eCPRI header, 4 of O-RAN application header, 4 of FCS and 12 of
+inter-frame gap. At 25 Gb/s of data (64 bits in each 2.56 ns rx cycle) the
+rates are these:
+
+====================  ==========  ==========  ===============  ===============
+Sections              Link bytes  Time a      Core cycles a    Core cycles a
+                      a frame     header      header, one      header, four
+                                              port             ports
+====================  ==========  ==========  ===============  ===============
+one PRB, 32 a frame   1,078       10.78 ns    15.20            3.80
+two PRBs, 32 a frame  1,974       19.74 ns    27.84            6.96
+====================  ==========  ==========  ===============  ===============
+
+The hub must therefore decide one header every 3.80 core cycles, and each
+port reader must send one header every 15.20 core cycles, when every port
+carries one-PRB sections. Two-PRB sections, the densest traffic with more
+than one PRB a section, need one header every 6.96 core cycles at the hub
+and 27.84 at each reader. A shortfall cannot be absorbed for long, because a
+64-word elastic buffer holds 512 bytes, which is 8.5 two-PRB sections. A hub
+1% short of the two-PRB rate therefore overflows a buffer within 853 headers
+a port.
+
+Four bench runs send this traffic at line rate, with every frame spaced by
+its link overhead and every port clock at the fast end of its tolerance. In
+``linerate_one`` port 0 sends 768 one-PRB sections (fragments of three
+256-PRB sections, so that one context holds each). In ``linerate_shared`` all
+four ports send the same 512 sections, three rx cycles apart. In
+``linerate_distinct`` each port sends 512 sections of its own stream, whose
+expected RU mask is that port alone. In ``linerate_dense`` all four ports send
+896 two-PRB sections. Each run fails if a frame is lost or a sum differs from
+the reference model, and reports the header rate that it offered at each
+port and at the four together.
+
 Combiner
 --------
 
@@ -527,6 +569,93 @@ core   225.18 x 293.76      66,149
 
 A change to the RTL after the freeze needs a reason from a report, a review
 or a failing test, written in its commit.
+
+Clock trees
+~~~~~~~~~~~
+
+Each of the six clocks has a tree of its own, built after placement from a
+``BUFx24_ASAP7_75t_SL`` root buffer with ``BUFx4``, ``BUFx8`` and ``BUFx12``
+SLVT buffers below it. The root of ``core_clk`` stands beside its pin at the
+north centre and the root of each ``rx_clkN`` in port N's site, about
+45 um north of its pins. The root of ``tod_clk`` stands near the east edge,
+40 um north of its pin, and one leaf buffer carries the clock from there to
+the capture register at the centre of the south band. The buffers are SLVT
+because with LVT ones the routed ``core_clk`` insertion came to 382 ps
+against the limit of 380 ps, and SLVT takes about 70 ps off.
+
+The tree is built to 30 ps of skew, half the 60 ps limit, so that routing
+and extraction have the other 30 ps. The sink slew is held to 60 ps, and at
+that slew the builder clusters about 26 registers on each leaf buffer (988
+leaf buffers and six or seven levels for the 25,919 registers of
+``core_clk``, two levels and 16 to 25 leaf buffers for each ``rx_clkN``).
+Clock wires use M4 to M7. The trunk nets, which drive only other tree
+buffers, take a rule of twice the width and twice the spacing, and the leaf
+nets keep the default rule. Every tree buffer has 12 free sites on each side,
+because groups of up to twenty leaf buffers beside their driver were the
+worst static drop of the block (run 06).
+
+The SRAM clock pins are taken off their clocks before the tree is built,
+since the builder would otherwise give them a tree of their own that arrives
+well ahead of the registers. Each of the 19 pins is then hung back through a
+``BUFx8_ASAP7_75t_SL`` of its own, placed at the pin and fed from the net
+that drives the nearest leaf buffer, one level above the leaves. The SRAM
+clock pins of ``core_clk`` then arrive between 272 and 303 ps at SS, among
+the latest sinks of the tree rather than ahead of the registers. The 50 ps of hold that the SRAM inputs need is
+checked from their Liberty views.
+
+Each of the 16 ToD Gray bits leaves the capture register for the
+synchronizers of all five domains, about 63 um away. The repair of the first
+layouts buffered each bit with small cells of its own choice, and the bits'
+delays spread over 180 ps at SS. Every buffer and inverter between the
+capture register and the synchronizers is therefore set to one strong size
+(``BUFx8_ASAP7_75t_SL`` and ``INVx4_ASAP7_75t_SL``, 29 cells), which brought
+the spread to 100.2 ps against 150 ps (run 06).
+
+The clock tree report of the run 06 flow gives these figures, against
+380 ps of insertion and 60 ps of skew:
+
+=========  ======  ============  ===============  ==========
+Clock      Sinks   Leaf buffers  Insertion at SS  Skew at SS
+=========  ======  ============  ===============  ==========
+core_clk   25,934  988           302.5 ps         42.7 ps
+rx_clkN    558     16 to 25      113.5-124.3 ps   11.6-26.1 ps
+tod_clk    33      1             99.8 ps          1.5 ps
+=========  ======  ============  ===============  ==========
+
+Power grid
+~~~~~~~~~~
+
+Each rail is a mesh from its M9 pins down to the M1 and M2 rails of the
+rows. On every layer the VDD and VSS straps alternate, each rail at the
+pitch in the table.
+
+=====  ==========  ========  ==============  ===========================================
+Layer  Direction   Width um  Pitch per rail  Set by
+=====  ==========  ========  ==============  ===========================================
+M9     vertical    1.6       12.6 um         supply pins, bump feed
+M8     horizontal  1.6       12.6 um         spreads each bump to the M9 straps around it
+M7     vertical    0.544     12.6 um         joins M6 to M8, under each M9 strap
+M6     horizontal  0.288     4.32 um         current of the rows to the nearest M7 strap
+M5     vertical    0.12      4.32 um         rails to M6
+M5     vertical    0.216     1.08 um         over each SRAM, to its M4 supply bars
+M1,M2  horizontal  0.018     row pitch       cell rails
+=====  ==========  ========  ==============  ===========================================
+
+The sizes follow from the current and the 3% limit, which is 21 mV per rail
+at the 0.7 V at which the drop is computed. A 256x256 bank draws 8.6 mA
+(6 mW) over 33.25 x 84 um, and the bank rows with their lanes about
+2.9 uA/um2. A bump every 50.4 um for each rail therefore feeds about 7.4 mA,
+which the M8 straps spread over the four M9 straps of its column. The top
+straps were first drawn every 25.2 um, and the M6 straps then carried the
+current up to 12.6 um sideways to the nearest M7 strap. The drop reached 7%
+on VDD and 11% on VSS (run 05), so the top pitch was halved to 12.6 um. The
+SRAMs take their whole current through the M5 straps that cross their M4
+bars. With straps every 4.32 um an elastic-buffer file, 8.36 um wide, had
+two of them for each rail and dropped 36 mV (run 05). At 1.08 um it has
+seven or eight, each with about a quarter of the current. The M6 straps
+moved from 8.64 um to 4.32 um because the elastic-buffer files drew their
+current along M6 to the nearest M7 strap, where VDD dropped 3.9% (run 06). The first estimate below was made
+for M9 straps 25.2 um apart, so its M9 figure is now halved.
 
 Static IR drop at the bank rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

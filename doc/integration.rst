@@ -1,0 +1,460 @@
+Integration notes for ul_cwm
+============================
+
+``ul_cwm`` is a hard block of 229.50 x 298.08 um on ASAP7, one flat level
+with 15 SRAMs inside. Its data flows from south to north. The four RU ports
+enter on the south edge, the O-DU egress and the configuration stream leave
+and enter on the north edge, and the ToD count enters on the east edge. The
+west edge has no pins. The block takes six asynchronous clocks and six
+active-low resets, each with its own pin, and is fed on its M9 straps. This
+page gives what you need to place, connect, time and power it. What the
+block does at its ports is given in the interface of ul_cwm, and how it is
+built in the specification of ul_cwm.
+
+Figures on this page belong to run 06, the last full sign-off, and to a
+rebuild of its RTL and flow. They are kept in the tables of the last
+section, so that a later run can renew them in one place.
+
+Placing the block
+-----------------
+
+Place the block unrotated (orientation N), with its south edge toward the
+port logic, its north edge toward the O-DU MAC and the configuration source,
+and its east edge toward the timing unit. The bump pattern and the static
+drop below hold for that orientation.
+
+The abstract blocks M1 to M7 over the whole outline, and M8 and M9 hold the
+block's own supply straps, so no signal of yours can cross the block. Route
+to its pins on M5 (north and south) and M4 (east) from outside the outline.
+Every signal pin is 0.024 um wide and 0.24 um deep, placed on the die edge.
+
+Pins
+----
+
+Coordinates are in um from the lower left corner of the block. Within each
+group the pins follow in the order given, from west to east on the south and
+north edges and from south to north on the east edge. Buses are in index
+order, bit 0 first.
+
+South edge, M5, y = 0, pitch 0.6 um. Each port's pins stand at its own
+port site, port 0 at the west:
+
+====  ===============  ============  =========================================================
+Port  x range          Clock pin x   Order
+====  ===============  ============  =========================================================
+0     6.780-51.132     30.732        ``scan_in[5]``, ``rx0_data[0:31]``, ``rx0_eop``,
+                                     ``rx0_err``, ``rx0_sop``, ``rx0_valid``,
+                                     ``rx0_mty[0:2]``, ``rx_clk0``, ``rx_rst_n0``,
+                                     ``rx0_data[32:63]``, ``scan_out[5]``
+1     60.348-104.700   84.300        the same for port 1, with ``scan_in[6]`` and
+                                     ``scan_out[6]``
+2     124.812-169.164  148.764       the same for port 2, with ``scan_in[7]`` and
+                                     ``scan_out[7]``
+3     178.380-222.732  202.332       the same for port 3, with ``scan_in[8]`` and
+                                     ``scan_out[8]``
+====  ===============  ============  =========================================================
+
+North edge, M5, y = 298.08:
+
+===============  =========  ==================================================================
+x range          Pitch      Order
+===============  =========  ==================================================================
+7.164-101.100    1.34 um    ``cfg_data[0:63]``, ``cfg_eop``, ``cfg_ready``, ``cfg_sop``,
+                            ``cfg_valid``, ``cfg_mty[0:2]``
+108.732-120.732  1.0 um     ``scan_in[0:4]``, ``scan_en``, ``core_clk`` (x = 114.732),
+                            ``core_rst_n``, ``scan_out[0:4]``
+128.124-222.684  0.70 um    ``odu_eop``, ``odu_ready``, ``odu_sop``, ``odu_valid``,
+                            ``odu_mty[0:3]``, ``odu_data[0:127]``
+===============  =========  ==================================================================
+
+East edge, M4, x = 229.50, y from 5.244 to 41.196, pitch 1.89 um, beside
+the south band: ``tod_clk`` (y = 5.244), ``tod_rst_n``, ``tod_gray[0:15]``,
+``scan_in[9]``, ``scan_out[9]``.
+
+The supply pins are the M9 straps, 1.6 um wide and 12.6 um apart for each
+rail, from y = 2.151 to 295.929. VDD has 17 straps centred at
+x = 14.76 + 12.6k and VSS 18 straps centred at x = 8.46 + 12.6k. The
+abstract also gives the M8 straps (23 a rail, horizontal, at the same pitch)
+as pin shapes.
+
+Clocks
+------
+
+The six clocks are asynchronous to each other, and every crossing between
+them is inside the block. The Liberty models hold no path from one of the
+block's clocks to another, so at the top the clocks need no exception for
+the block.
+
+============  =================  ==========  ========================
+Clock pin     Period             Tolerance   Source
+============  =================  ==========  ========================
+``core_clk``  709 ps (1.41 GHz)              core PLL
+``rx_clkN``   2.560 ns           +/-100 ppm  port N's PCS, recovered
+``tod_clk``   4.000 ns                       timing PLL, SyncE-locked
+============  =================  ==========  ========================
+
+The block is timed with a 50% duty cycle and with setup uncertainty of 3% of
+each period (21.3 ps, 76.8 ps and 120 ps) and 8 ps of hold uncertainty. The
+rx clocks are timed at 2.560 ns. A clock 100 ppm fast is 0.26 ps shorter,
+which the 76.8 ps of setup uncertainty covers, and its words reach the core
+through the port's elastic buffer, so the tolerance needs no other measure.
+
+Each clock pin drives the root buffer of the block's own tree and nothing
+else. The trees were built and timed for the input slew that a
+``BUFx4_ASAP7_75t_L`` gives at the pin's load (see Figures). Drive every
+clock pin with that slew or a faster one. A slower edge delays the whole
+tree about equally, so it costs insertion rather than skew, and the Liberty
+models take the input slew into account.
+
+The insertion and skew of each tree, from the pin to the register and SRAM
+clock pins, are in the Figures section. They are within the specification's
+limits of 380 ps of insertion and 60 ps of skew per domain, at both corners.
+The Liberty models carry the tree delays as ``min_clock_tree_path`` and
+``max_clock_tree_path`` without on-chip variation, so use them to balance
+your own trees against the block.
+
+Timing at the ports
+-------------------
+
+The block was closed against the budgets below, with every input driven by
+``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. Input and output
+delays count from the clock edge as it arrives, on average, at the block's
+registers, not from the clock pin. You do not need to convert them, because
+the Liberty models give the setup, hold and clock-to-output of every port at
+its pin, with the block's tree inside.
+
+============================================  =============  ===========  ============
+Ports                                         Clock          Input delay  Output delay
+============================================  =============  ===========  ============
+``rxN_data``, ``rxN_valid``, ``rxN_sop``,     ``rx_clkN``    1.15 ns
+``rxN_eop``, ``rxN_mty``, ``rxN_err``
+``tod_gray[15:0]``                            ``tod_clk``    1.6 ns
+``cfg_data``, ``cfg_valid``, ``cfg_sop``,     ``core_clk``   285 ps
+``cfg_eop``, ``cfg_mty``, ``odu_ready``
+``cfg_ready``, ``odu_data``, ``odu_valid``,   ``core_clk``                355 ps
+``odu_sop``, ``odu_eop``, ``odu_mty``
+``scan_in[N]``, ``scan_out[N]``               chain clock    285 ps       355 ps
+every port, scan shift                        5.0 ns clocks  2.0 ns       2.0 ns
+============================================  =============  ===========  ============
+
+Every minimum delay is 0. ``odu_ready`` reaches only the egress skid
+buffer, so no combinational path runs from an input to an output.
+
+Resets
+------
+
+Each reset pin is asynchronous and active low. Its assertion reaches the
+two-stage reset synchronizer of its domain at once, and its release passes
+after two edges of that domain's clock. Apart from these synchronizers every flop
+resets synchronously, because ASAP7 has no scan flop with an asynchronous
+reset. Every clock must therefore run while any reset is asserted, and the
+handshakes below also need the clock of the other side. You may assert
+each reset at any time, for any length, in any order with the others.
+
+The block bounds the wire from each reset pin to its synchronizer by 1.0 ns
+and has no removal check there. The Liberty models show each reset pin as a
+setup and hold check against its own clock (the synchronizer's recovery and
+removal), without that exception. Constrain the reset pins as asynchronous
+inputs at the top.
+
+==============  ========================================  ==============================================
+Reset           Meanwhile, at the ports                   After the release
+==============  ========================================  ==============================================
+``core_rst_n``  ``cfg_ready`` and ``odu_valid`` are 0.    The core sweeps its memories for about 256
+                Every port empties its buffer and         cycles, then ``cfg_ready`` rises. A frame that
+                ignores the words on ``rxN_*``. All       starts 320 or more core cycles after
+                contexts, counters and registers are      ``core_rst_n`` rises is taken, and one that
+                lost.                                     starts within 256 is not. You must load a new
+                                                          epoch pair, and the packet sequence number
+                                                          starts again at 0.
+``rx_rst_nN``   Port N ignores its words. Its frame in    Port N takes the next start of frame, at most
+                progress is dropped and counted, and the  16 ``rx_clkN`` cycles after ``rx_rst_nN``
+                contexts that it touched are flagged      rises. A frame that starts earlier is ignored
+                errored. The other ports, ``cfg_*`` and   and not counted.
+                ``odu_*`` carry on.
+``tod_rst_n``   The time is invalid in every domain.      Each domain's copy becomes valid after it has
+                Headers are dropped and counted, and      followed four steps of the live count. You
+                open contexts are released as if their    must then load a new epoch pair.
+                deadline had passed. ``cfg_*`` and
+                ``odu_*`` carry on.
+==============  ========================================  ==============================================
+
+A reset of one domain alone leaves the others consistent. The two sides of
+each elastic buffer, and the ToD capture register with its five copies,
+exchange ``busy`` and ``hold`` levels through two-flop synchronizers, so a
+side that resets keeps its Gray pointer steady until the other side holds
+its synchronizer cleared (specification of ul_cwm, Resets). A frame or a
+configuration packet that starts in the first cycle after a reset and its
+handshake end is taken normally. In scan shift every reset must be held
+inactive.
+
+Crossings
+---------
+
+Every crossing is inside the block, behind a two-flop synchronizer in the
+receiving domain. Static timing cannot see that a Gray bus changes one bit a
+step, so each crossing carries a delay bound without clock latency and a
+false path for hold, each with a written reason in the block's functional
+constraints. The pointers follow the Gray-pointer dual-clock FIFO in
+"SAPHO/myFIFO.v: three defects, fixed 2026-10-09", part "SAPHO/myDCFIFO.v:
+the same FIFO between two clock domains (2026-10-09)", section "How it
+works". Their bound follows its section "Timing constraints the board will
+need (both FIFOs and the links)", which asks for a data-path-only delay
+bound so that the bits arrive close together. The reset handshake levels are levels that
+change once and then hold, as in "toma and cade: two SAPHOs passing a
+value", section "8.1 Why the protocol already fits", so a late bit arrives
+late but is never lost. That document leaves a reset of one side alone open
+(section "8.3 How a link is declared asynchronous"). The block closes it with
+the ``busy`` and ``hold`` handshake described above.
+
+========================================  ===========  =======================  ======  ======
+Crossing                                  From         To                       Bits    Bound
+========================================  ===========  =======================  ======  ======
+Elastic buffer write pointer, Gray, x4    ``rx_clkN``  core                     7       1.0 ns
+Elastic buffer read pointer, Gray, x4     core         ``rx_clkN``              7       700 ps
+ToD count, Gray                           ``tod_clk``  core and the four ports  16 x 5  1.0 ns
+Buffer handshake levels, write side, x4   ``rx_clkN``  core                     2       1.0 ns
+Buffer handshake levels, read side, x4    core         ``rx_clkN``              2       700 ps
+ToD ``busy`` level                        ``tod_clk``  core and the four ports  1 x 5   1.0 ns
+ToD ``hold`` level of the core            core         ``tod_clk``              1       700 ps
+ToD ``hold`` levels of the ports          ``rx_clkN``  ``tod_clk``              4       1.0 ns
+Reset pins                                pin          own synchronizer         6       1.0 ns
+Elastic buffer words                      ``rx_clkN``  core, inside the SRAM    64      none
+========================================  ===========  =======================  ======  ======
+
+A bus launched from the core is bounded at 700 ps and any other at 1.0 ns,
+and the bits of one bus may spread by at most 150 ps. The words of an
+elastic buffer need no bound, because each word is written into the SRAM
+before the write pointer that announces it can be seen by the reader. The
+per-bus delay and spread, measured by the block's own Gray bus report on the
+routed layout, are in the Figures section. None of these paths reaches a
+port, so the Liberty models carry nothing of them, and your top-level timing
+cannot check them. They are checked only in the block's sign-off and its
+Gray bus report.
+
+Power
+-----
+
+The block has one supply, VDD and VSS on the M9 straps listed under Pins.
+The sign-off computes power and static drop at the typical corner, 0.7 V.
+It feeds each rail through modelled flip-chip bumps, one every 50.4 um both
+ways, each given as nine feed points 2 um apart along the 16 um of M9 strap
+under its pad.
+
+======  ======  ================================  =============================
+Rail    Bumps   Columns (x of the fed M9 strap)   Rows (y of the pad centre)
+======  ======  ================================  =============================
+VDD     30      14.76, 65.16, 115.56, 165.96,     25.2, 75.6, 126.0, 176.4,
+                216.36                            226.8, 277.2
+VSS     24      46.26, 84.06, 134.46, 184.86      the same six rows
+======  ======  ================================  =============================
+
+The VSS columns were meant to stand half a bump pitch from the VDD columns.
+Each of those places lies midway between two VSS straps, and the choice
+between them moved the first column 6.3 um east and the others 6.3 um west,
+so the first two VSS columns are 37.8 um apart.
+
+The grid inside the block (specification of ul_cwm, Floorplan, Power grid)
+carries the current from these straps to the cells. The static drop of the
+block, 2.72% on VDD and 2.69% on VSS against a limit of 3% per rail, rests
+on the power of the bench's sustained line-rate workload, with the SRAMs at
+6 mW for each 256x256 bank and 2 mW for each other SRAM. Note that the drops
+of the block and of your grid add. With bumps placed as above, directly on
+the block's straps, the block leaves 0.28% of a 3% chip limit for the path
+from the bumps to its pins. If your bumps or straps feed the block in another
+pattern, the block's drop must be computed again with your feed.
+
+Scan
+----
+
+The block has ten scan chains, one group per clock domain, so no chain
+crosses a clock and no lockup latch is needed. Every scan flop is an
+``SDFHx1`` cell, whose only output is QN, so each flop passes its bit on
+inverted. A chain of odd length, as every chain of the rebuild is,
+delivers its bits inverted at ``scan_out``. The synchronizer and reset synchronizer flops
+(336 of them) are on no chain. Each ``scan_out`` is ANDed with ``scan_en``
+inside the block, so it is 0 in functional mode.
+
+=====  ==========  =========================  ===============================
+Chain  Clock       Pins                       Flops (rebuild)
+=====  ==========  =========================  ===============================
+0-4    core_clk    north, centre group        5,163 each for 0-3, 5,159 for 4
+5-8    rx_clk0-3   south, at port N's site    503 each
+9      tod_clk     east                       21
+=====  ==========  =========================  ===============================
+
+In shift, ``scan_en`` is 1, the resets are inactive, and every clock pin
+carries 200 MHz (5.0 ns). Drive all six clock pins from one test clock, in
+phase, because the shift constraints time ``scan_in``, ``scan_out`` and
+``scan_en`` with 2.0 ns of input and output delay against those clocks. In
+functional mode tie ``scan_en`` to 0.
+
+``scan_en`` has a buffer tree to the 27,844 scan flops and the 14 clock
+gates. Both modes hold it constant, so the sign-off does not time its
+changes. A query of the routed layout with that constant removed gives at
+most 2.1 ns from the ``scan_en`` pin to the last scan enable pin at SS (see
+Figures). Change ``scan_en`` within 2.0 ns after a clock edge, so that it
+has settled before the next edge at 200 MHz, and give the capture cycle the
+same 5.0 ns.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into the layout
+folder's ``views/`` (``build/layout/views`` by default) from the routed
+database, and ``make update-views`` copies the abstract and the two timing
+models into the repository's ``views/``. The abstract, the timing models and
+the constraints name their generator in their first line.
+
+=======================  ======================  ==========================================
+View                     File                    Content
+=======================  ======================  ==========================================
+GDS                      ``ul_cwm.gds``          merged layout with fill. The SRAMs are
+                                                 empty cells that keep their name and
+                                                 place, because the kit has no layout of
+                                                 them.
+Abstract                 ``ul_cwm.lef``          outline, pins, M1 to M7 blocked over the
+                         (committed)             whole block, M8 and M9 straps as supply
+                                                 pins
+Netlist                  ``ul_cwm.v``            without fill, decap and tap cells
+Physical netlist         ``ul_cwm_physical.v``   every cell, with supply connections
+Parasitics               ``ul_cwm.spef``         one extraction, used at both corners
+Timing model, SS         ``ul_cwm_ss.lib``       0.63 V, 100 C
+                         (committed)
+Timing model, FF         ``ul_cwm_ff.lib``       0.77 V, 0 C
+                         (committed)
+Constraints, functional  ``ul_cwm_func.sdc``     functional mode, with the reason above
+                                                 every exception
+Constraints, shift       ``ul_cwm_shift.sdc``    scan shift mode, the same way
+=======================  ======================  ==========================================
+
+The timing models leave out some of what the block's sign-off checks, and
+you must cover these at the top:
+
+- The crossings inside the block (see Crossings).
+- The reset exceptions. The reset pins appear as synchronous checks against
+  their own clock (see Resets).
+- On-chip variation on the outputs and the trees. Setup and hold of the
+  inputs include the block's own derates (5% on cells and wires, 10% on the
+  SRAMs), but the clock-to-output arcs and the tree delays are nominal.
+  Apply your 5% cell derate to the block instance to match the block's
+  flat timing.
+- Clock uncertainty, port budgets, the input drive and the output load.
+  The arcs are tables over input slew and output load.
+- Scan shift. The models are of the functional mode, with ``scan_en`` at 0,
+  so ``scan_en`` and ``scan_out`` have no arcs. Each ``scan_in`` keeps a
+  setup and hold check against its chain's clock. Use the shift constraints
+  for that mode.
+- The SRAMs. Their views are typical only, so every path through an SRAM,
+  and every figure that rests on one, is an estimate at both corners.
+
+Known limits and open items
+---------------------------
+
+- The SS timing model gives ``core_clk`` a minimum period of 713.94 ps,
+  above the 709 ps clock. A timing session of the routed layout with the
+  functional constraints finds -4.94 ps of setup at one end point of the
+  nominal-time pipeline (``u_hub.u_match.u_time_calc``), while the sign-off
+  of run 06 gave +15.5 ps. The cause has not been found.
+- One port that sends one-PRB sections back to back can overflow its
+  elastic buffer, because each header waits for its window match. At the
+  densest bench traffic the hub decides a header every 6.87 core cycles,
+  while that traffic brings one every 6.8. The header path of the hub and
+  the port readers is being changed to take one-PRB sections at line rate.
+  The behaviour at the ports, as the interface of ul_cwm gives it, does not
+  change, and neither do the pins. The figures on this page will be renewed
+  by the run that closes the change.
+- The block is larger than planned (117,940 synthesized cells against
+  85,000, 133,410 instances after layout), at the smallest context count of
+  its range (12).
+- The SRAM views are typical only (see Hand-off views).
+- Eight mutants survive the testbench, although the share that it catches
+  passes the sign-off's bars. The equivalence check can end with no answer
+  rather than a difference on a fault deep in the data path.
+- 124 register bits that nothing reads remain in the netlist, because
+  synthesis keeps every register under its own name.
+
+Figures
+-------
+
+The sign-off figures are run 06's (commit 2ea3d46). The other tables were
+read from a rebuild of the same RTL and flow, called the rebuild below. Its
+clock tree and Gray bus reports repeat every figure that run 06 recorded of
+them (the ``core_clk`` insertion and skew, the worst Gray bus delay and the
+ToD spread) to the last digit. Figures marked as queries come from timing
+sessions of the rebuild outside the block's reports.
+
+Sign-off of run 06:
+
+======================================  ==============================================
+Figure                                  Run 06
+======================================  ==============================================
+Outline (die), core                     229.50 x 298.08 um, 225.18 x 293.76 um
+Setup and hold slack, all modes         +15.5 ps (functional, SS), +0.6 ps (FF)
+Workload power, at 0.7 V                186.8 mW
+Static drop                             2.72% VDD (19.0 mV), 2.69% VSS
+Throughput of the sustained workload    446.27 M PRB/s
+======================================  ==============================================
+
+Clock trees, from the clock tree report of the rebuild at SS and FF with
+extracted parasitics:
+
+=========  ===============  ===============  ============  ============
+Clock      Insertion SS ps  Insertion FF ps  Skew SS ps    Skew FF ps
+=========  ===============  ===============  ============  ============
+core_clk   302.5            210.7            42.7          39.2
+rx_clk0    113.5            74.0             11.6          7.5
+rx_clk1    124.3            83.9             17.3          17.2
+rx_clk2    121.1            83.9             26.1          24.4
+rx_clk3    115.6            77.9             19.1          15.6
+tod_clk    99.8             71.7             1.5           1.7
+=========  ===============  ===============  ============  ============
+
+Clock pins, with ``BUFx4_ASAP7_75t_L`` driving each pin and the extracted
+load of the routed pin net (query):
+
+=========  ============  ============  ============
+Clock pin  Load fF       Slew SS ps    Slew FF ps
+=========  ============  ============  ============
+core_clk   2.6           16.6          9.3
+rx_clk0    12.0          46.2          23.7
+rx_clk1    11.5          44.6          22.8
+rx_clk2    9.6           38.7          20.4
+rx_clk3    10.2          41.4          21.6
+tod_clk    6.6           29.2          15.7
+=========  ============  ============  ============
+
+Gray buses, from the Gray bus report of the rebuild. Delay is that of the
+latest bit, and spread the difference between the bits of one bus:
+
+======  ==========  ========  ============  ===========  ============
+Bus     Limit ps    Bits      Delay SS ps   Spread SS    Spread FF
+======  ==========  ========  ============  ===========  ============
+wptr0   1000        7         176.6         40.5         17.7
+wptr1   1000        7         170.7         36.1         15.5
+wptr2   1000        7         170.4         39.7         17.1
+wptr3   1000        7         174.4         39.2         16.8
+rptr0   700         7         168.1         41.1         17.3
+rptr1   700         7         152.4         31.9         14.2
+rptr2   700         7         165.3         56.0         24.5
+rptr3   700         7         172.2         40.8         17.3
+tod     1000        80        257.2         100.2        56.0
+======  ==========  ========  ============  ===========  ============
+
+Timing models written by ``make views`` from the rebuild (``views/``),
+with the tree delays at zero input slew:
+
+======  ============  ==================  ==================
+Corner  Clock         Minimum period ps   Tree delay ps
+======  ============  ==================  ==================
+SS      core_clk      713.94              231.7-279.9
+SS      rx_clk0-3     1725.5-1740.6       64.7-94.8
+SS      tod_clk       689.5               75.0-79.1
+FF      core_clk      509.9               154.8-196.7
+FF      rx_clk0-3     917.7-925.5         45.3-71.0
+FF      tod_clk       392.6               57.7-61.3
+======  ============  ==================  ==================
+
+From ``scan_en`` to the scan enable pins, with the shift constraints and
+``scan_en`` not held constant (query), the delay is at most 2.10 ns at SS
+and 1.01 ns at FF, which leaves at least 648 ps of slack at 200 MHz.
