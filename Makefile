@@ -156,6 +156,58 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha
 $(LAYOUT_DIR)/ul_cwm_place.png: $(LAYOUT_DIR)/3_place_detail.odb flow/picture.tcl
 	$(call run_viewer,flow/picture.tcl,$(LAYOUT_DIR)/picture.log)
 
+# Hand-off views of the routed block
+# They have no prerequisite, so that a view never starts a layout run, and a
+# missing database fails them. Each timing model has a session of its own,
+# because with both corners loaded the fast model takes the slow clock-to-output.
+# The sessions run one at a time to keep to four threads.
+VIEWS_DIR     := $(LAYOUT_DIR)/views
+VIEW_SESSIONS := views-physical views-timing-ss views-timing-ff views-sdc-func views-sdc-shift
+COMMITTED_VIEWS := ul_cwm.lef ul_cwm_ss.lib ul_cwm_ff.lib
+run_view       = @mkdir -p $(VIEWS_DIR); echo "Views: $(3), log in $(VIEWS_DIR)/$(3).log"; \
+                 VIEWS_DIR=$(VIEWS_DIR) $(2) $(call run_layout,$(1),$(VIEWS_DIR)/$(3).log) \
+                 || { tail -20 $(VIEWS_DIR)/$(3).log; exit 1; }
+
+# Reset pins with the clock of their synchronizers, and the ports that the
+# functional mode holds constant (scan_en low, so scan_out low), for the check
+VIEWS_RESETS  := core_rst_n=core_clk rx_rst_n0=rx_clk0 rx_rst_n1=rx_clk1 rx_rst_n2=rx_clk2 \
+                 rx_rst_n3=rx_clk3 tod_rst_n=tod_clk
+VIEWS_NO_ARCS := scan_en scan_out*
+
+.PHONY: views update-views $(VIEW_SESSIONS)
+.NOTPARALLEL: views
+views: $(VIEW_SESSIONS)
+	@for view in gds spef; do \
+	  ln -fL $(LAYOUT_DIR)/6_final.$$view $(VIEWS_DIR)/ul_cwm.$$view 2>/dev/null \
+	    || cp -L $(LAYOUT_DIR)/6_final.$$view $(VIEWS_DIR)/ul_cwm.$$view || exit 1; \
+	done
+	@grep -h '^worst slack\|^Wrote' $(foreach log,timing_ss timing_ff sdc_func sdc_shift,$(VIEWS_DIR)/$(log).log)
+	python3 flow/views_check.py --netlist $(VIEWS_DIR)/ul_cwm.v --lef $(VIEWS_DIR)/ul_cwm.lef \
+	  --blocked M1-M7 --supply-layers M8,M9 \
+	  --lib $(VIEWS_DIR)/ul_cwm_ss.lib --lib $(VIEWS_DIR)/ul_cwm_ff.lib \
+	  --func-sdc $(VIEWS_DIR)/ul_cwm_func.sdc --sdc $(VIEWS_DIR)/ul_cwm_func.sdc --sdc $(VIEWS_DIR)/ul_cwm_shift.sdc \
+	  $(addprefix --reset ,$(VIEWS_RESETS)) $(addprefix --no-arcs ,$(VIEWS_NO_ARCS)) \
+	  | tee $(VIEWS_DIR)/check.log
+
+views-physical:
+	$(call run_view,flow/views_physical.tcl,,physical)
+
+views-timing-ss:
+	$(call run_view,flow/views_timing.tcl,VIEWS_CORNER=ss,timing_ss)
+
+views-timing-ff:
+	$(call run_view,flow/views_timing.tcl,VIEWS_CORNER=ff,timing_ff)
+
+views-sdc-func:
+	$(call run_view,flow/views_sdc.tcl,VIEWS_MODE=func VIEWS_SDC=constraints/func.sdc,sdc_func)
+
+views-sdc-shift:
+	$(call run_view,flow/views_sdc.tcl,VIEWS_MODE=shift VIEWS_SDC=constraints/shift.sdc,sdc_shift)
+
+# Copy the abstract and the timing models to views/ for committing
+update-views: views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
 # Floorplan and scan targets
 check_floorplan: $(LAYOUT_DIR)/3_place_detail.odb
 	tclsh scripts/check_floorplan.tcl --start $(LAYOUT_DIR)/1_floorplan.def \
@@ -226,9 +278,11 @@ signoff-layout: $(LAYOUT_DIR)/6_final.odb
 
 # Whole sign-off of the rebuilt level, then the own checks
 # Four jobs keep the whole run within the machine's memory. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# renews runs/signoff.csv. The views are built first, because the sign-off
+# compares the committed abstract and timing models with them.
 SIGNOFF_FLAGS :=
 signoff: $(LAYOUT_DIR)/6_final.gds
+	$(MAKE) --no-print-directory views
 	signoff run signoff/ul_cwm.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 

@@ -113,3 +113,83 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after placement"
+
+# Planted faults of the own checks
+# Each build step damages a built file of the copy in place. The floorplan,
+# SLVT and four-state checks run their scripts directly, because their make
+# targets depend on the netlist or the placed database and could start
+# synthesis or layout in the copy. Instance names are those of the current
+# build, and the edit script stops on a name that is gone, so a rebuild that
+# renames one shows as a failed build step.
+[[fault]]
+name = "bank_not_mirrored"
+build = '''sed -i -E "s/^( +- u_bank0\.u_macro fakeram7_256x256 .*\)) FN /\1 N /" build/layout/3_place_detail.def && grep -q "u_bank0.u_macro fakeram7_256x256 .*) N " build/layout/3_place_detail.def'''
+command = "tclsh scripts/check_floorplan.tcl --start build/layout/1_floorplan.def --placed build/layout/3_place_detail.def --settings flow/settings.tcl"
+says = "u_bank0.u_macro N (wants FN)"
+needs = ["build/layout/1_floorplan.def", "build/layout/3_place_detail.def"]
+
+[[fault]]
+name = "hold_buffer_in_clock_leaf"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v swap clkbuf_leaf_3_rx_clk0 HB1xp67_ASAP7_75t_SL"
+command = "make --no-print-directory clock-report"
+says = "miss: rx_clk0 slow skew"
+needs = ["build/layout/6_final.v", "build/layout/6_final.spef"]
+
+[[fault]]
+name = "weak_tod_repeater"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v swap rebuffer98253 INVxp33_ASAP7_75t_SL"
+command = "make --no-print-directory gray-report"
+says = "miss: tod slow spread"
+needs = ["build/layout/6_final.v", "build/layout/6_final.spef"]
+
+[[fault]]
+name = "slvt_mapping"
+build = '''sed -i -E "s/^( +[A-Za-z0-9]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /" build/synth/ul_cwm.v'''
+command = "tclsh scripts/slvt_share.tcl build/synth/ul_cwm.v"
+says = "SLVT, above 25.00%"
+needs = ["build/synth/ul_cwm.v"]
+
+[[fault]]
+name = "odu_valid_no_reset"
+patch = "tests/faults/odu_valid_no_reset.patch"
+command = "scripts/check_xprop.sh"
+says = "odu_valid is x"
+
+[[fault]]
+name = "odu_valid_held_in_netlist"
+build = "tclsh tests/faults/edit_netlist.tcl build/synth/ul_cwm.v connect u_egress_packer.odu_valid D odu_valid"
+command = "scripts/check_xprop.sh --netlist build/synth/ul_cwm.v"
+says = "odu_valid is x"
+needs = ["build/synth/ul_cwm.v"]
+
+[[fault]]
+name = "scan_input_tied_low"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v connect 'u_tod_capture.gray_out[3]' SI 0"
+command = "make --no-print-directory check-scan"
+says = "1 of 10 chains broken (chains 9)"
+needs = ["build/layout/6_final.v"]
+
+[[fault]]
+name = "inverted_odu_valid_driver"
+build = "tclsh tests/faults/edit_netlist.tcl build/synth/ul_cwm.v drive odu_valid BUFx2_ASAP7_75t_SL"
+command = "make --no-print-directory eqcheck"
+says = "FAIL synth netlist against the RTL: not equivalent"
+needs = ["build/synth/ul_cwm.v", "build/synth/stages/*", "build/layout/6_final.v"]
+
+[[fault]]
+name = "inverted_odu_valid_port_buffer"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v drive odu_valid INVx3_ASAP7_75t_SL"
+command = "make --no-print-directory eqcheck"
+says = "FAIL final netlist against the RTL: not equivalent"
+needs = ["build/synth/ul_cwm.v", "build/synth/stages/*", "build/layout/6_final.v"]
+
+# Hand-off views
+# make views writes them from the routed database, and make update-views copies
+# the abstract and the two timing models into views/.
+[[rebuilt]]
+committed = "views/ul_cwm.lef"
+built = "$layout/views/ul_cwm.lef"
+
+[[rebuilt]]
+committed = "views/ul_cwm_*.lib"
+built = "$layout/views/ul_cwm_*.lib"
