@@ -248,31 +248,61 @@ The port reader takes words from its buffer at up to one a cycle through an
 alignment window and walks the byte stream of each frame: the descriptor, the
 W units of sections, the status and the padding. For each section header it
 checks rb, symInc and the PRB range, and sends a request (``hdr_req_t``: key,
-start PRB, PRB count, arrival stamp) to the hub. It then waits for the result
-before it reads any PRB of the section.
+start PRB, PRB count, arrival stamp) to the hub. It does not wait for the
+result. Up to two requested sections can be open, that is, not yet handed
+over to the combiner, and the reader walks on through the PRBs of a section
+whose result is still outstanding.
 
-An admitted section's PRBs go to the combiner as ``prb_t``: the context, the
-slot, the exponent and the 216 mantissa bits, with ``last`` on the section's
-last PRB. The slot of a PRB with absolute number p is
+A PRB read while its section is the only open one, with its result in and
+nothing parked, goes straight to the PRB register. Any other PRB is parked,
+with its exponent and 216 mantissa bits, in one of two places, and leaves the
+parking in order once its section's result is in. Results return in request
+order. An admitted section's PRBs go to the combiner as ``prb_t``: the
+context, the slot, the exponent and the 216 mantissa bits, with ``last`` on
+the section's last PRB. A dropped section's PRBs are consumed and counted.
+Note that a parked PRB reaches E1 only after its result, so the count of the
+read-add-write window (see Combiner) starts for it when it leaves the
+parking, not when it leaves the buffer.
+
+The slot of a PRB with absolute number p is
 
     slot = chunk(p div 16) * 16 + (p mod 16)
 
 where chunk(g) is entry g mod 5 of the context's slot map word g div 5 (see
 Memories). The reader keeps the last slot map word it read and reads a new one
-through the hub when a PRB's group falls in another word; it discards the
-kept word at every section header, because another port's header may have
-added chunks to it since. A dropped section's PRBs are consumed and counted.
+through the hub when a PRB's group falls in another word. It discards the
+kept word when a section starts to hand over its PRBs, after that section's
+own result, because another header may have added chunks to it since.
 
 The reader keeps a list of the contexts that the present frame added PRBs to,
-with the number of PRBs each, for at most 32 sections. At the frame status it
-sends one commit (``commit_t``: context, generation, PRB count, good) per
-entry to the hub, and counts the frame. ``busy`` and ``busy_ctx`` name the
-context of the section being read, from the admitting result until the
-combiner has taken its last PRB.
+with the number of PRBs each, for at most 32 sections. At the frame status,
+once every section of the frame has been handed over, it sends one commit
+(``commit_t``: context, generation, PRB count, good) per entry to the hub and
+counts the frame. No header of the next frame is sent before these commits.
+``busy[k]`` and ``busy_ctx[k]`` name the context of each admitted open
+section (k = 0 for the older), from the admitting result until the combiner
+has taken its last PRB.
 
 When its buffer's read side enters ``hold`` (a port or core reset), the reader
-drops the rest of the frame, sends a bad commit for every context in its list,
-clears ``busy`` and waits for the next descriptor.
+drops the rest of the frame and its parked PRBs, which no PRB counter counts.
+It waits for the results of its open sections, adds the admitted ones to its
+list, sends a bad commit for every context in the list, clears ``busy`` and
+waits for the next descriptor.
+
+Parking depth
+~~~~~~~~~~~~~
+
+Let R be the round trip from the hub's take of a header to its result, and
+allow 6 cycles after the result for the slot map read. With two open
+one-PRB sections the reader takes a section every (R + 6) / 2 cycles, so
+against the 14.44 core cycles in which such a section arrives within a frame
+(see Header rate) R may grow to 22 cycles. A section of n PRBs, n above the
+two parking places, holds the walk for about R + 4(n - 2) + 3 cycles against
+its 1.8 + 12.6n cycles on the link, which allows R up to 32 cycles for
+n = 3 and more for longer sections. R is 12 cycles without contention. In
+the line-rate runs its mean is 12 to 15 cycles and its maximum 47, and no
+elastic buffer holds more than 6 of its 64 words (63 before the parking), so
+two places are enough.
 
 Hub
 ---
@@ -280,41 +310,76 @@ Hub
 Match pipeline
 ~~~~~~~~~~~~~~
 
-Headers from the four readers are handled one at a time:
+Headers are decided in the order in which they win arbitration, and up to
+five of them move through the pipeline at once:
 
 ===  ==============================================================================
-M1   round-robin arbitration of the readers' requests into one key register,
-     which fans out to every context; stream table read starts
-M2   every context compares its key with the key register; the one-hot open-hit
-     and closed-hit vectors are registered
-M3   encode of the hit vectors and read of the hit context's fields; arrival
-     time, nominal time and deadline from time_calc; stream word arrives
-M4   decide: drop, admit to an open context, or open a context or a correction
-     context; count of the chunks that the header's PRB range lacks
-M5+  reservation: one free chunk a cycle from the 64-bit free map, written into
-     the slot map by read-modify-write of each word touched; then the stream
-     table write of the chunks in use, and the result to the reader
+A    each reader's header waits in a holding register at the hub's edge.
+     Round-robin arbitration of the held headers starts the stream table read
+     and time_calc, and puts the key and PRB range in a two-entry key queue
+C    the key at the head of the queue loads the key register, which fans out to
+     every context; every context compares its key with it, and the one-hot
+     open-hit and closed-hit vectors are registered as the header moves on
+E    encode of the hit vectors and read of the hit context's fields, and the
+     header's PRB range in groups
+L    classification once the header's stream word and time results are in
+     (drop, admit, open a context or a correction context), with the chunks
+     that the range lacks, lo and hi and the deadline
+D    decide: drops, and admits that lack no chunk, finish here and write the
+     context
+R    reservation, which keeps D occupied: the stream table read-modify-write
+     of the chunks in use, one free chunk a cycle from the 64-bit free map, the
+     slot map words touched (read-modify-write for an open context, a plain
+     write for a new one), then the context write and the result
 ===  ==============================================================================
 
-A header passes M2 only after the previous header's decide and reservation
-have written the window table and the slot map, so the next header always
-sees the context and the chunks of the one before (hazard 1 in the table
-below, and the case of a second RU whose header meets a section whose map is
-still being written). Arbitration, the stream table read and time_calc run
-ahead of that point. Each reader's header waits in a holding register at the
-hub's edge before M1. The densest traffic of the testbench (two-PRB sections
-from four full ports) brings one header every 6.8 core cycles and the hub
-handles one every 6.87 on it, so a long run of such sections fills the
-buffers slowly: this is a known limit of the present pipeline, which takes
-about 1% less than the worst case that the links can send.
+The stream words (enable, expected mask, S) and the time results return in
+arbitration order into an eight-entry queue that L reads. A reader has at
+most two headers in the hub, so at most eight are in flight, and at most
+eight headers can use a stream word read before a ``STREAM_LO`` write.
 
-A single port is slower still for one-PRB sections. Its reader waits for the
-result of each header before it reads the next, and that round trip is longer
-than the 14.4 core cycles in which a one-PRB section arrives at line rate. A
-long run of one-PRB sections on one port therefore fills its elastic buffer,
-which then marks the frame bad and its sections are lost. A trial case with
-32 one-PRB sections in a frame filled the buffer; no bench run holds such
-traffic, and the runs use sections of two PRBs or more.
+Each header must see the context writes of the headers ahead of it, as if
+the headers were decided one at a time. Those writes come from D and R
+only, and the pipeline holds every case as follows:
+
+======================================  ==================================================
+Case                                    How it is held
+======================================  ==================================================
+a context write of the key of a         the writer's key is compared with the keys in C,
+younger header                          E and L, and the write (open, index, generation,
+                                        chunk valid bits, lo, hi) is forwarded into that
+                                        header's hit vector or read fields
+a direct admit in D of the key that L   lo and hi, the only fields that change, are
+classifies in the same cycle            forwarded into L in that cycle
+a reservation write                     L waits one cycle and classifies again, so a
+                                        header behind it sees its chunks and never reads
+                                        a slot map word before it is written (design
+                                        review case S1)
+a new context on an entry that a        the hit is cleared, and the header is classified
+younger header of another key hits      as if no context had the key
+a context marked releasing at the edge  the hit is registered as closed
+where C registers its hits
+release or expiry of a hit context      the hits in E, L and D lock their contexts
+                                        against the release selection and the expiry
+                                        scan, and a waiting C compares again every cycle
+free context and chunk pool             one reservation at a time, and the next decide
+                                        comes at least two cycles after its write, so
+                                        the free selection and free count include it
+stream cap                              compared by the stream table's own
+                                        read-modify-write in R, and arbitration makes
+                                        no match read while R waits for the table
+======================================  ==================================================
+
+A direct admit holds D for one cycle. A reservation of one chunk in one slot
+map word holds D for 8 cycles for a new context and 10 for an open one, and a
+header behind it waits one cycle more. In the line-rate runs D is occupied
+1.1 to 1.6 cycles a header (one chunk every 16 one-PRB fragments), well
+inside the rates of Header rate, so the hub keeps up with shared-cell
+traffic, in which each context is opened once and joined by every expected
+port. A stream whose expected mask holds one port can open a context with
+every header. The hub then takes a header about every 9 cycles, and a faster
+stream of new contexts waits in the elastic buffers and is lost once they
+fill. No bench run holds such traffic.
 
 Window table
 ~~~~~~~~~~~~
@@ -359,7 +424,9 @@ invalid every open context counts as expired and every closed context becomes
 free. The hub offers the ready context with the lowest index to the release
 engine, passing its key, range, masks, chunk valid bits and flags (errored if
 a bad status was committed or a status is still outstanding; incomplete if an
-expected port has fewer than S PRBs counted), and marks it releasing.
+expected port has fewer than S PRBs counted), and marks it releasing. A
+context that a header in E, L or D of the match pipeline has hit is neither
+offered nor changed by the expiry scan until that header is decided.
 
 When the release engine reports the context done, the hub has already taken
 back each chunk that the engine returned (one a cycle), subtracts the
@@ -695,8 +762,9 @@ Hazards and the bypasses that cover them
 ===  ======================================  ==================================================
 #    Case                                    How it is covered
 ===  ======================================  ==================================================
-1    two headers of one key close together   headers are decided one at a time, each after the
-                                             previous reservation is written
+1    two headers of one key close together   each context write is forwarded to the younger
+                                             headers of its key, and a header behind a
+                                             reservation classifies again (Match pipeline)
 2    two adds to one slot in the              forwarding from the add register of the lane
      read-add-write window
 3    a read and a write on one pair in one   the arbiter holds the operation
@@ -727,14 +795,15 @@ outputs, are one-cycle pulses with no ready, which the receiver always takes.
 =================================  =========================================================
 Signals                            Rule
 =================================  =========================================================
-``hdr_*``, ``res_*``               A reader sends one header and waits for ``res_valid``
-                                   before it sends the next. ``res.admit`` 0 means dropped.
+``hdr_*``, ``res_*``               A reader may have two headers outstanding. Each header
+                                   gets one ``res_valid``, in the order of the reader's
+                                   headers. ``res.admit`` 0 means dropped.
 ``sm_req``, ``sm_addr``,           The requester holds ``sm_req`` and ``sm_addr`` until
 ``sm_gnt``, ``sm_rvalid``,         ``sm_gnt`` (one cycle). The word appears on the shared
 ``sm_rdata``                       ``sm_rdata`` in the cycle in which ``sm_rvalid`` of that
                                    requester is 1, a fixed number of cycles after the grant.
 ``prb_*``                          Taken by the combiner's arbiter (E2).
-``busy``, ``busy_ctx``             Levels, see Port reader.
+``busy``, ``busy_ctx``             Levels, two for each reader, see Port reader.
 ``cm_*``                           One commit per context of a frame.
 ``rel_*``                          The hub offers a ready context; taking it makes the
                                    context releasing. ``rel.arrived`` is the mask of the
@@ -798,8 +867,8 @@ Parser and reader
 - The reader's context list merges entries of one context and generation,
   counts PRBs handed to the combiner (up to 511), and sends its commits in the
   order of first admission, one a cycle, before the next frame starts.
-- A header is sent only once the previous section's last PRB has been taken.
-  ``busy`` rises one cycle after ``res_valid``.
+- A header is sent only once the hub has taken the previous one. Each
+  ``busy`` entry rises one cycle after its ``res_valid``.
 
 Hub
 ~~~

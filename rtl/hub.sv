@@ -41,8 +41,8 @@ module hub
   output logic [PORTS-1:0]        cm_ready,
 
   // Sections being read
-  input  logic [PORTS-1:0]        rd_busy,
-  input  logic [PORTS-1:0][CTX_W-1:0] rd_busy_ctx,
+  input  logic [2*PORTS-1:0]      rd_busy,
+  input  logic [2*PORTS-1:0][CTX_W-1:0] rd_busy_ctx,
 
   // Release engine
   output logic                    rel_valid,
@@ -260,25 +260,32 @@ module hub
   end
 
   // Match pipeline
-  logic                    cmp_en;
   logic                    cmp_load;
   logic [KEY_W-1:0]        cmp_next;
-  logic                    lock_en;
+  logic                    c_move;
+  logic                    e_move;
+  logic                    l_move;
+  logic                    d_finish;
+  logic                    e_valid;
+  logic                    l_valid;
+  logic                    same_c;
+  logic                    same_e;
+  logic                    same_l;
   logic                    open_any;
   logic [CTX_W-1:0]        open_idx;
   logic [1:0]              open_gen;
   logic [GROUPS-1:0]       open_chunk_valid;
   logic [8:0]              open_lo;
   logic [8:0]              open_hi;
-  logic                    closed_any;
   logic [TIME_W-1:0]       closed_deadline;
+  logic                    l_closed_any;
   logic                    free_any;
   logic [CTX_W-1:0]        free_idx;
   logic [1:0]              free_gen;
   logic                    wr_en;
-  logic                    wr_decide;
   logic                    wr_new;
   logic                    wr_correction;
+  logic [CTX_W-1:0]        wr_idx;
   logic [KEY_W-1:0]        wr_key;
   logic [TIME_W-1:0]       wr_deadline;
   logic [8:0]              wr_s;
@@ -320,25 +327,32 @@ module hub
     .rs_ack           (rs_ack),
     .rs_done          (rs_done),
     .rs_ok            (rs_ok),
-    .cmp_en           (cmp_en),
     .cmp_load         (cmp_load),
     .cmp_next         (cmp_next),
-    .lock_en          (lock_en),
+    .c_move           (c_move),
+    .e_move           (e_move),
+    .l_move           (l_move),
+    .d_finish         (d_finish),
+    .e_valid          (e_valid),
+    .l_valid          (l_valid),
+    .same_c           (same_c),
+    .same_e           (same_e),
+    .same_l           (same_l),
     .open_any         (open_any),
     .open_idx         (open_idx),
     .open_gen         (open_gen),
     .open_chunk_valid (open_chunk_valid),
     .open_lo          (open_lo),
     .open_hi          (open_hi),
-    .closed_any       (closed_any),
     .closed_deadline  (closed_deadline),
+    .l_closed_any     (l_closed_any),
     .free_any         (free_any),
     .free_idx         (free_idx),
     .free_gen         (free_gen),
     .wr_en            (wr_en),
-    .wr_decide        (wr_decide),
     .wr_new           (wr_new),
     .wr_correction    (wr_correction),
+    .wr_idx           (wr_idx),
     .wr_key           (wr_key),
     .wr_deadline      (wr_deadline),
     .wr_s             (wr_s),
@@ -373,25 +387,32 @@ module hub
     .now              (now),
     .time_valid       (time_valid),
     .horizon          (corr_horizon_q),
-    .cmp_en           (cmp_en),
     .cmp_load         (cmp_load),
     .cmp_next         (cmp_next),
-    .lock_en          (lock_en),
+    .c_move           (c_move),
+    .e_move           (e_move),
+    .l_move           (l_move),
+    .d_finish         (d_finish),
+    .e_valid          (e_valid),
+    .l_valid          (l_valid),
+    .same_c           (same_c),
+    .same_e           (same_e),
+    .same_l           (same_l),
     .open_any         (open_any),
     .open_idx         (open_idx),
     .open_gen         (open_gen),
     .open_chunk_valid (open_chunk_valid),
     .open_lo          (open_lo),
     .open_hi          (open_hi),
-    .closed_any       (closed_any),
     .closed_deadline  (closed_deadline),
+    .l_closed_any     (l_closed_any),
     .free_any         (free_any),
     .free_idx         (free_idx),
     .free_gen         (free_gen),
     .wr_en            (wr_en),
-    .wr_decide        (wr_decide),
     .wr_new           (wr_new),
     .wr_correction    (wr_correction),
+    .wr_idx           (wr_idx),
     .wr_key           (wr_key),
     .wr_deadline      (wr_deadline),
     .wr_s             (wr_s),

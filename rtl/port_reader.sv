@@ -31,9 +31,9 @@ module port_reader
   output prb_t         prb,
   input  logic         prb_ready,
 
-  // Section in progress
-  output logic             busy,
-  output logic [CTX_W-1:0] busy_ctx,
+  // Admitted sections with PRBs still to hand over
+  output logic [1:0]             busy,
+  output logic [1:0][CTX_W-1:0]  busy_ctx,
 
   // Frame status commits
   output logic         cm_valid,
@@ -49,7 +49,6 @@ module port_reader
     READ_CHECK,
     READ_FIT,
     READ_REQUEST,
-    READ_RESULT,
     READ_PRB,
     READ_TRAIL,
     READ_COMMIT,
@@ -75,8 +74,12 @@ module port_reader
   assign push  = rd_valid && rd_ready;
 
   // Queue count after each pop count
+  // Select with a case, since pop never reaches 3 and an index would read
+  // past the end of the three entries.
   logic [2:0][2:0] count_after;
   logic [2:0]      room_after;
+  logic [2:0]      count_popped;
+  logic            room_popped;
   logic [2:0]      count_next;
 
   always_comb begin
@@ -84,7 +87,21 @@ module port_reader
       count_after[p] = queue_count - 3'(p) + (push ? 3'd2 : 3'd0);
       room_after[p]  = (count_after[p] <= 3'd2);
     end
-    count_next = flush ? 3'd0 : count_after[pop];
+    case (pop)
+      2'd1: begin
+        count_popped = count_after[1];
+        room_popped  = room_after[1];
+      end
+      2'd2: begin
+        count_popped = count_after[2];
+        room_popped  = room_after[2];
+      end
+      default: begin
+        count_popped = count_after[0];
+        room_popped  = room_after[0];
+      end
+    endcase
+    count_next = flush ? 3'd0 : count_popped;
   end
 
   always_ff @(posedge clk) begin
@@ -103,7 +120,7 @@ module port_reader
     if (!rst_n) begin
       rd_ready <= 1'b1;
     end else begin
-      rd_ready <= (flush || room_after[pop]) && !abort_next;
+      rd_ready <= (flush || room_popped) && !abort_next;
     end
   end
 
@@ -111,6 +128,7 @@ module port_reader
   // Only the final select waits for pop, which comes late from the PRB logic.
   logic [7:0][31:0]      queue_padded;
   logic [2:0][3:0][31:0] queue_after;
+  logic [3:0][31:0]      queue_popped;
 
   assign queue_padded = {128'h0, queue};
 
@@ -128,8 +146,16 @@ module port_reader
     end
   end
 
+  always_comb begin
+    case (pop)
+      2'd1:    queue_popped = queue_after[1];
+      2'd2:    queue_popped = queue_after[2];
+      default: queue_popped = queue_after[0];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    queue <= queue_after[pop];
+    queue <= queue_popped;
   end
 
   // Frame and section registers
@@ -139,12 +165,10 @@ module port_reader
   logic [5:0]       section_count;
   logic [31:0]      section_word;
   logic             frame_good;
-  logic             add_mode;
+  logic             walk_skip;
   logic [8:0]       prbs_left;
   logic [2:0]       unit_index;
-  logic [CTX_W-1:0] section_ctx;
   logic             hold_seen;
-  logic             waiting_result;
 
   // Local copies of the output valids
   // The output registers drive long wires to the hub and combiner, so the reader's
@@ -172,20 +196,51 @@ module port_reader
   // Divide the units left by 7 where the PRBs run past the frame, exact below 5,461 units
   // Register the two halves of the product in every cycle and add them in the fit state.
   // The count stays still from the check on, so the sum is that of the check cycle.
-  logic [23:0] fit_high;
-  logic [23:0] fit_low;
-  logic [23:0] fit_sum;
+  logic [22:0] fit_high;
+  logic [22:0] fit_low;
+  logic [22:0] fit_sum;
 
   always_ff @(posedge clk) begin
-    fit_high <= (24'(units_left[10:0]) << 11) + (24'(units_left[10:0]) << 8);
-    fit_low  <= (24'(units_left[10:0]) << 5) + (24'(units_left[10:0]) << 2) + 24'(units_left[10:0]);
+    fit_high <= (23'(units_left[10:0]) << 11) + (23'(units_left[10:0]) << 8);
+    fit_low  <= (23'(units_left[10:0]) << 5) + (23'(units_left[10:0]) << 2) + 23'(units_left[10:0]);
   end
 
   assign fit_sum   = fit_high + fit_low;
   assign fit_count = fit_sum[22:14];
 
-  // Slot map word of the PRB being read
-  logic [8:0]  prb_number;
+  // Sections requested and not yet handed over, the oldest in entry 0
+  // Results return in request order and fill the oldest entry without one.
+  logic [1:0]             sec_valid;
+  logic [1:0]             sec_res;
+  logic [1:0]             sec_admit;
+  logic [1:0][CTX_W-1:0]  sec_ctx;
+  logic [1:0][1:0]        sec_gen;
+  logic [1:0][3:0]        sec_first;
+  logic [1:0][4:0]        sec_group;
+  logic [1:0][8:0]        sec_prbs;
+  logic                   sec_push;
+  logic                   sec_pop;
+
+  // Section being handed over, from entry 0
+  logic             issuing;
+  logic             add_mode;
+  logic [8:0]       issue_left;
+  logic [CTX_W-1:0] section_ctx;
+  logic             issue_start;
+  logic             issue_direct;
+  logic             issue_parked;
+  logic             issue_go;
+  logic             issue_ready;
+
+  // Parked PRBs: exponent and mantissas
+  logic [1:0][IQ_W+3:0] park;
+  logic [1:0]           park_count;
+  logic                 park_wr;
+  logic                 park_rd;
+  logic                 park_push;
+
+  // Slot map word of the PRB being handed over
+  logic [3:0]  prb_number;
   logic [2:0]  group_entry;
   logic [1:0]  group_word;
   logic        map_valid;
@@ -199,13 +254,12 @@ module port_reader
   logic        map_start;
   logic [1:0]  map_target;
   logic [5:0]  chunk;
-  logic [4:0]  start_group;
 
   assign map_hit      = map_valid && (map_index == group_word);
-  assign map_prefetch = slot_valid && (prbs_left >= 9'd2) && (prb_number[3:0] == 4'hF) && (group_entry == 3'd4)
+  assign map_prefetch = slot_valid && (issue_left >= 9'd2) && (prb_number == 4'hF) && (group_entry == 3'd4)
                         && !(map_valid && map_index == group_word + 2'd1);
   assign map_target   = slot_valid ? group_word + 2'd1 : group_word;
-  assign map_start    = (state == READ_PRB) && add_mode && !sm_pending && !map_wait && (prbs_left != 9'd0)
+  assign map_start    = issuing && add_mode && !sm_pending && !map_wait && (issue_left != 9'd0)
                         && ((!slot_valid && !map_hit) || map_prefetch);
   always_comb begin
     case (group_entry)
@@ -215,11 +269,6 @@ module port_reader
       3'd3:    chunk = map_word[23:18];
       default: chunk = map_word[29:24];
     endcase
-  end
-
-  // Split the start group a cycle after the header is loaded
-  always_ff @(posedge clk) begin
-    start_group <= group_of(hdr.start_prb[8:4]);
   end
 
   // Context list of the frame
@@ -235,6 +284,7 @@ module port_reader
   logic                            list_pending;
   logic                            list_lookup;
   logic                            list_write;
+  logic                            list_idle;
   logic                            lookup_hit;
   logic [1:0]                      lookup_half;
   logic [LIST_SIZE-1:0]            lookup_match;
@@ -242,6 +292,8 @@ module port_reader
   logic [1:0]                      pending_gen;
   logic [LIST_SIZE-1:0]            list_hit;
   logic [8:0]                      match_prbs;
+
+  assign list_idle = !list_pending && !list_lookup;
 
   // Compare the pending context with every used entry
   always_comb begin
@@ -260,13 +312,20 @@ module port_reader
     end
   end
 
-  // Unit consumption in a PRB
+  // Room for a finished PRB
+  // A PRB goes straight to the PRB register when its section is the only
+  // one open, its result is in and nothing is parked; otherwise it is parked,
+  // so a free parking place is room enough. A skipped section's PRB waits
+  // while PRBs of a dropped section are parked, so that one drop is counted
+  // a cycle.
   logic       prb_room;
   logic       prb_cross;
   logic       prb_done;
   logic [1:0] prb_take;
+  logic       walk_room;
 
-  assign prb_room  = !add_mode || (slot_valid && list_ready && !prb_pending);
+  assign walk_room = (park_count == 2'd0) && issuing && !sec_valid[1] && issue_ready;
+  assign prb_room  = walk_skip ? !((park_count != 2'd0) && !add_mode) : (park_count != 2'd2);
   assign prb_cross = (prbs_left >= 9'd2) && (units_left >= 13'd8);
 
   // Leave eb_hold out of the take, it gates only what outlives the frame
@@ -294,36 +353,46 @@ module port_reader
   end
 
   // Section results and abort conditions
-  logic result_seen;
-  logic admit_seen;
   logic prb_taken;
   logic section_end;
   logic hold_rise;
   logic in_frame;
+  logic aborting;
   logic abort_done;
+  logic drained;
+  logic walk_prb;
 
-  assign result_seen = res_valid && (waiting_result || (hdr_pending && hdr_ready));
-  assign admit_seen  = result_seen && res.admit;
   assign prb_taken   = prb_pending && prb_ready;
   assign section_end = (state == READ_PRB) && (unit_index == 3'd0) && (prbs_left == 9'd0 || units_left < 13'(PRB_UNITS));
   assign hold_rise   = eb_hold && !hold_seen;
   assign in_frame    = (state != READ_DESC) && (state != READ_COMMIT) && (state != READ_ABORT);
-  assign abort_done  = (state == READ_ABORT) && !hdr_pending && !waiting_result && !prb_pending && !sm_pending
-                       && !map_wait && !list_pending && !list_lookup && !list_write;
-  assign abort_next  = (eb_hold && in_frame) || ((state == READ_ABORT) && !abort_done);
+  assign aborting    = (state == READ_ABORT);
+  assign drained     = !sec_valid[0] && list_idle && !list_write;
+  assign abort_done  = aborting && !hdr_pending && !prb_pending && !sm_pending && !map_wait && drained;
+  assign abort_next  = (eb_hold && in_frame) || (aborting && !abort_done);
   assign flush       = eb_hold;
+  assign walk_prb    = (state == READ_PRB) && prb_done && !section_end;
 
   // Walk the byte stream
+  // The status waits until every section of the frame is handed over, so
+  // that the commits carry the final counts.
   logic status_seen;
 
-  assign status_seen = (state == READ_HEADER) && (units_left == 13'd0)
+  assign status_seen = (state == READ_HEADER) && (units_left == 13'd0) && drained
                        && (queue_count >= (units_odd ? 3'd1 : 3'd2));
+
+  // Commit handshake
+  logic cm_take;
+
+  assign cm_take = cm_valid && cm_ready;
 
   // Enter the commit state with a list to send
   logic entering_commit;
 
   assign entering_commit = (list_count != 6'd0) && ((status_seen && !eb_hold) || abort_done);
 
+  // Take a section header only once the previous one is taken, since it
+  // reloads the header register
   always_comb begin
     pop = 2'd0;
     case (state)
@@ -332,11 +401,10 @@ module port_reader
           pop = 2'd2;
         end
       end
-      // Let a slot map read finish before a header, since the header discards the kept word
       READ_HEADER: begin
         if (status_seen) begin
           pop = units_odd ? 2'd1 : 2'd2;
-        end else if (units_left != 13'd0 && queue_count != 3'd0 && !sm_pending && !map_wait) begin
+        end else if (units_left != 13'd0 && queue_count != 3'd0 && !hdr_pending) begin
           pop = 2'd1;
         end
       end
@@ -357,19 +425,21 @@ module port_reader
     endcase
   end
 
+  // Request a section while an entry is free
+  assign sec_push = (state == READ_REQUEST) && !hdr_pending && !sec_valid[1] && !eb_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state          <= READ_DESC;
-      hold_seen      <= 1'b0;
-      units_left     <= '0;
-      section_count  <= '0;
-      frame_good     <= 1'b0;
-      add_mode       <= 1'b0;
-      prbs_left      <= '0;
-      unit_index     <= '0;
-      hdr_valid      <= 1'b0;
-      hdr_pending    <= 1'b0;
-      waiting_result <= 1'b0;
+      state         <= READ_DESC;
+      hold_seen     <= 1'b0;
+      units_left    <= '0;
+      section_count <= '0;
+      frame_good    <= 1'b0;
+      walk_skip     <= 1'b0;
+      prbs_left     <= '0;
+      unit_index    <= '0;
+      hdr_valid     <= 1'b0;
+      hdr_pending   <= 1'b0;
     end else begin
       hold_seen <= eb_hold;
 
@@ -378,12 +448,8 @@ module port_reader
       end
 
       if (hdr_pending && hdr_ready) begin
-        hdr_valid      <= 1'b0;
-        hdr_pending    <= 1'b0;
-        waiting_result <= 1'b1;
-      end
-      if (result_seen) begin
-        waiting_result <= 1'b0;
+        hdr_valid   <= 1'b0;
+        hdr_pending <= 1'b0;
       end
 
       case (state)
@@ -410,7 +476,7 @@ module port_reader
 
         READ_CHECK: begin
           if (sec_skip) begin
-            add_mode   <= 1'b0;
+            walk_skip  <= 1'b1;
             prbs_left  <= sec_num;
             unit_index <= '0;
             state      <= READ_PRB;
@@ -432,25 +498,12 @@ module port_reader
         end
 
         READ_REQUEST: begin
-          if (!hdr_pending && !waiting_result && !prb_pending) begin
+          if (sec_push) begin
             hdr_valid   <= 1'b1;
             hdr_pending <= 1'b1;
-          end
-          if (hdr_pending && hdr_ready) begin
-            state <= READ_RESULT;
-          end
-          if (result_seen) begin
-            add_mode   <= res.admit;
-            unit_index <= '0;
-            state      <= READ_PRB;
-          end
-        end
-
-        READ_RESULT: begin
-          if (result_seen) begin
-            add_mode   <= res.admit;
-            unit_index <= '0;
-            state      <= READ_PRB;
+            walk_skip   <= 1'b0;
+            unit_index  <= '0;
+            state       <= READ_PRB;
           end
         end
 
@@ -517,7 +570,175 @@ module port_reader
     end
   end
 
-  // Slot of the PRB being read
+  // Keep the requested sections and their results
+  logic result_slot;
+
+  assign result_slot = sec_valid[0] && sec_res[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sec_valid <= '0;
+      sec_res   <= '0;
+      sec_admit <= '0;
+      sec_ctx   <= '0;
+      sec_gen   <= '0;
+      sec_first <= '0;
+      sec_group <= '0;
+      sec_prbs  <= '0;
+    end else begin
+      logic [1:0]             valid_next;
+      logic [1:0]             res_next;
+      logic [1:0]             admit_next;
+      logic [1:0][CTX_W-1:0]  ctx_next;
+      logic [1:0][1:0]        gen_next;
+      logic [1:0][3:0]        first_next;
+      logic [1:0][4:0]        group_next;
+      logic [1:0][8:0]        prbs_next;
+
+      valid_next = sec_valid;
+      res_next   = sec_res;
+      admit_next = sec_admit;
+      ctx_next   = sec_ctx;
+      gen_next   = sec_gen;
+      first_next = sec_first;
+      group_next = sec_group;
+      prbs_next  = sec_prbs;
+
+      if (sec_push) begin
+        valid_next[sec_valid[0]] = 1'b1;
+        res_next[sec_valid[0]]   = 1'b0;
+        first_next[sec_valid[0]] = hdr.start_prb[3:0];
+        group_next[sec_valid[0]] = group_of(hdr.start_prb[8:4]);
+        prbs_next[sec_valid[0]]  = prbs_left;
+      end
+      if (res_valid) begin
+        res_next[result_slot]   = 1'b1;
+        admit_next[result_slot] = res.admit;
+        ctx_next[result_slot]   = res.ctx;
+        gen_next[result_slot]   = res.gen;
+      end
+
+      // Shift the younger entry down as the oldest leaves
+      if (sec_pop) begin
+        sec_valid <= {1'b0, valid_next[1]};
+        sec_res   <= {1'b0, res_next[1]};
+        sec_admit <= {1'b0, admit_next[1]};
+        sec_ctx   <= {CTX_W'(0), ctx_next[1]};
+        sec_gen   <= {2'd0, gen_next[1]};
+        sec_first <= {4'd0, first_next[1]};
+        sec_group <= {5'd0, group_next[1]};
+        sec_prbs  <= {9'd0, prbs_next[1]};
+      end else begin
+        sec_valid <= valid_next;
+        sec_res   <= res_next;
+        sec_admit <= admit_next;
+        sec_ctx   <= ctx_next;
+        sec_gen   <= gen_next;
+        sec_first <= first_next;
+        sec_group <= group_next;
+        sec_prbs  <= prbs_next;
+      end
+    end
+  end
+
+  // Start handing over the oldest section once its result is in
+  // The kept slot map word is discarded at every start, because another
+  // port's header may have added chunks to it since.
+  assign issue_start = !issuing && sec_valid[0] && sec_res[0] && list_idle && !sm_pending && !map_wait;
+
+  // Hand over one PRB, from the walk or from the parking
+  assign issue_ready  = !add_mode || (slot_valid && list_ready && !prb_pending);
+  assign issue_direct = walk_prb && !walk_skip && walk_room;
+  assign issue_parked = (park_count != 2'd0) && issuing && issue_ready && !eb_hold && !aborting;
+  assign issue_go     = issue_direct || issue_parked;
+  assign park_push    = walk_prb && !walk_skip && !walk_room;
+
+  // Leave the oldest entry after its last PRB, or at once in an abort
+  assign sec_pop = issuing && ((add_mode && prb_taken && prb.last)
+                               || (!add_mode && issue_go && issue_left == 9'd1)
+                               || (aborting && !prb_pending));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issuing    <= 1'b0;
+      add_mode   <= 1'b0;
+      issue_left <= '0;
+    end else begin
+      if (issue_start) begin
+        issuing    <= 1'b1;
+        add_mode   <= sec_admit[0];
+        issue_left <= sec_prbs[0];
+      end else if (issue_go) begin
+        issue_left <= issue_left - 9'd1;
+      end
+      if (sec_pop) begin
+        issuing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_start) begin
+      section_ctx <= sec_ctx[0];
+    end
+  end
+
+  // PRB assembly, unit 0 without its reserved bits
+  logic [PRB_UNITS-2:1][31:0] assembly_high;
+  logic [27:0]                unit0;
+  logic [PRB_UNITS-2:0][31:0] assembly;
+  logic [31:0]                unit5;
+  logic [31:0]                unit6;
+
+  assign assembly = {assembly_high, 4'd0, unit0};
+  assign unit5    = (unit_index == 3'd5) ? head0 : assembly[5];
+  assign unit6    = (unit_index == 3'd6) ? head0 : head1;
+
+  // Park the PRBs that cannot go straight on, two deep
+  logic [IQ_W+3:0] walk_data;
+
+  assign walk_data = {assembly[0][27:24], assembly[0][23:0], assembly[1], assembly[2], assembly[3],
+                      assembly[4], unit5, unit6};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_count <= '0;
+      park_wr    <= 1'b0;
+      park_rd    <= 1'b0;
+    end else if (eb_hold || aborting) begin
+      park_count <= '0;
+      park_wr    <= 1'b0;
+      park_rd    <= 1'b0;
+    end else begin
+      if (park_push) begin
+        park_wr <= !park_wr;
+      end
+      if (issue_parked) begin
+        park_rd <= !park_rd;
+      end
+      park_count <= park_count + 2'(park_push) - 2'(issue_parked);
+    end
+  end
+
+  // Load every free place in every cycle, so that the finished PRB is
+  // captured without the walk's late take in the enable
+  logic [1:0] park_free;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      park_free[k] = (park_count == 2'd0) || ((park_count == 2'd1) && (park_rd != 1'(k)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (park_free[k]) begin
+        park[k] <= walk_data;
+      end
+    end
+  end
+
+  // Slot of the PRB being handed over
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_valid  <= 1'b0;
@@ -526,11 +747,7 @@ module port_reader
       sm_pending <= 1'b0;
       map_wait   <= 1'b0;
     end else begin
-      if (state == READ_HEADER && pop == 2'd1 && !status_seen) begin
-        map_valid <= 1'b0;
-      end
       if (sm_rvalid && map_wait) begin
-        assert (sm_rdata[31:30] == 2'b00);
         map_valid <= 1'b1;
         map_index <= sm_addr[1:0];
         map_word  <= sm_rdata[29:0];
@@ -548,15 +765,16 @@ module port_reader
         map_wait   <= 1'b1;
       end
 
-      if (admit_seen && state != READ_ABORT) begin
-        prb_number  <= hdr.start_prb;
-        group_entry <= start_group[2:0];
-        group_word  <= start_group[4:3];
+      if (issue_start) begin
+        map_valid   <= 1'b0;
+        prb_number  <= sec_first[0];
+        group_entry <= sec_group[0][2:0];
+        group_word  <= sec_group[0][4:3];
         slot_valid  <= 1'b0;
-      end else if (state == READ_PRB && prb_done) begin
-        prb_number <= prb_number + 9'd1;
+      end else if (issue_go) begin
+        prb_number <= prb_number + 4'd1;
         slot_valid <= 1'b0;
-        if (prb_number[3:0] == 4'hF) begin
+        if (prb_number == 4'hF) begin
           group_entry <= (group_entry == 3'd4) ? 3'd0 : group_entry + 3'd1;
           group_word  <= (group_entry == 3'd4) ? group_word + 2'd1 : group_word;
         end
@@ -569,7 +787,7 @@ module port_reader
   // Load the slot whenever it is not valid, since it is read only once valid
   always_ff @(posedge clk) begin
     if (!slot_valid && map_hit) begin
-      slot_value <= {chunk, prb_number[3:0]};
+      slot_value <= {chunk, prb_number};
     end
   end
 
@@ -582,15 +800,9 @@ module port_reader
     return {word, entry};
   endfunction
 
-  // PRB register
-  logic [PRB_UNITS-2:0][31:0] assembly;
-  logic [31:0]                unit5;
-  logic [31:0]                unit6;
-  logic                       prb_counted;
+  logic prb_counted;
 
-  assign unit5       = (unit_index == 3'd5) ? head0 : assembly[5];
-  assign unit6       = (unit_index == 3'd6) ? head0 : head1;
-  assign prb_counted = (state == READ_PRB) && prb_done && add_mode && !eb_hold;
+  assign prb_counted = issue_go && add_mode && !eb_hold;
 
   // Write the units at and after the unit index without waiting for the take
   // A unit written before it is taken is written again when it is taken, and the
@@ -600,15 +812,15 @@ module port_reader
     if (state == READ_PRB) begin
       for (int k = 1; k < PRB_UNITS - 1; k++) begin
         if (unit_index == 3'(k)) begin
-          assembly[k] <= head0;
+          assembly_high[k] <= head0;
         end else if (unit_index == 3'(k - 1)) begin
-          assembly[k] <= head1;
+          assembly_high[k] <= head1;
         end
       end
       if (unit_index == 3'd0) begin
-        assembly[0] <= head0;
+        unit0 <= head0[27:0];
       end else if (unit_index == 3'd6 && prb_done && prb_take == 2'd2) begin
-        assembly[0] <= head1;
+        unit0 <= head1[27:0];
       end
     end
   end
@@ -632,47 +844,28 @@ module port_reader
 
   // Load the PRB register in every cycle that it is free
   // The load enable is then a register, and the PRB completed in a cycle is the
-  // one captured at its end.
+  // one captured at its end. A parked PRB goes first, since a PRB goes
+  // straight on only while nothing is parked.
   always_ff @(posedge clk) begin
     if (!prb_pending) begin
-      prb.ctx      <= section_ctx;
-      prb.slot     <= slot_value;
-      prb.exponent <= assembly[0][27:24];
-      prb.iq       <= {assembly[0][23:0], assembly[1], assembly[2], assembly[3], assembly[4], unit5, unit6};
-      prb.last     <= (prbs_left == 9'd1);
-    end
-  end
-
-  // Section in progress
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else begin
-      if (prb_taken && prb.last) begin
-        busy <= 1'b0;
-      end
-      if (state == READ_ABORT && !prb_pending) begin
-        busy <= 1'b0;
-      end
-      if (admit_seen && state != READ_ABORT) begin
-        busy <= 1'b1;
+      prb.ctx  <= section_ctx;
+      prb.slot <= slot_value;
+      prb.last <= (issue_left == 9'd1);
+      if (park_count != 2'd0) begin
+        {prb.exponent, prb.iq} <= park[park_rd];
+      end else begin
+        {prb.exponent, prb.iq} <= walk_data;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (admit_seen) begin
-      section_ctx <= res.ctx;
-      busy_ctx    <= res.ctx;
-    end
-  end
+  // Admitted sections
+  assign busy[0]     = sec_valid[0] && sec_res[0] && sec_admit[0];
+  assign busy[1]     = sec_valid[1] && sec_res[1] && sec_admit[1];
+  assign busy_ctx[0] = sec_ctx[0];
+  assign busy_ctx[1] = sec_ctx[1];
 
-  // Commit handshake
-  logic cm_take;
-
-  assign cm_take = cm_valid && cm_ready;
-
-  // Add each admitted context to the list once
+  // Add each admitted context to the list once, as its section starts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_count   <= '0;
@@ -683,7 +876,7 @@ module port_reader
       list_lookup  <= 1'b0;
       list_write   <= 1'b0;
     end else begin
-      if (admit_seen) begin
+      if (issue_start && sec_admit[0]) begin
         list_pending <= 1'b1;
         list_ready   <= 1'b0;
       end
@@ -719,9 +912,9 @@ module port_reader
 
   // Register the comparison
   always_ff @(posedge clk) begin
-    if (admit_seen) begin
-      pending_ctx <= res.ctx;
-      pending_gen <= res.gen;
+    if (issue_start) begin
+      pending_ctx <= sec_ctx[0];
+      pending_gen <= sec_gen[0];
     end
     if (list_pending) begin
       lookup_half  <= {|list_hit[LIST_SIZE-1:LIST_SIZE/2], |list_hit[LIST_SIZE/2-1:0]};
@@ -796,7 +989,7 @@ module port_reader
       events.dropped_invalid_time <= status_seen ? head0[7:0] : 8'd0;
       events.frame_truncated      <= hold_rise && (in_frame || queue_count != 3'd0);
       events.section_skipped      <= (state == READ_CHECK) && sec_skip;
-      events.prb_dropped          <= (state == READ_PRB) && prb_done && !add_mode && !eb_hold;
+      events.prb_dropped          <= ((walk_prb && walk_skip) || (issue_go && !add_mode)) && !eb_hold;
       events.prb_combined         <= prb_counted;
     end
   end

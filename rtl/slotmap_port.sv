@@ -120,16 +120,27 @@ module slotmap_port
     end
   end
 
-  // Register the read word for the requester
+  // Register the five chunk numbers of the read word for the requester
+  // Bits 31:30 of a slot map word are always written as 0.
+  logic [29:0] rdata_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sm_rvalid <= '0;
-      sm_rdata  <= '0;
+      rdata_q   <= '0;
     end else begin
       sm_rvalid <= tag2;
       if (tag2 != '0) begin
-        sm_rdata <= slotmap_rdata;
+        rdata_q <= slotmap_rdata[29:0];
       end
+    end
+  end
+
+  assign sm_rdata = {2'b00, rdata_q};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && tag2 != '0) begin
+      assert (slotmap_rdata[31:30] == 2'b00);
     end
   end
 

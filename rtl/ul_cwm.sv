@@ -171,8 +171,8 @@ module ul_cwm
   prb_t [PORTS-1:0]        prb;
   logic [PORTS-1:0]        prb_ready;
 
-  logic [PORTS-1:0]        rd_busy;
-  logic [PORTS-1:0][CTX_W-1:0] rd_busy_ctx;
+  logic [2*PORTS-1:0]      rd_busy;
+  logic [2*PORTS-1:0][CTX_W-1:0] rd_busy_ctx;
 
   logic [PORTS-1:0]        cm_valid;
   commit_t [PORTS-1:0]     cm;
@@ -304,8 +304,8 @@ module ul_cwm
       .prb_valid (prb_valid[p]),
       .prb       (prb[p]),
       .prb_ready (prb_ready[p]),
-      .busy      (rd_busy[p]),
-      .busy_ctx  (rd_busy_ctx[p]),
+      .busy      (rd_busy[2*p +: 2]),
+      .busy_ctx  (rd_busy_ctx[2*p +: 2]),
       .cm_valid  (cm_valid[p]),
       .cm        (cm[p]),
       .cm_ready  (cm_ready[p]),

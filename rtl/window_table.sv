@@ -14,19 +14,26 @@ module window_table
   input  logic                        time_valid,
   input  logic [15:0]                 horizon,
 
-  // Key compare and hit read
-  input  logic                        cmp_en,
+  // Key compare, stage moves of the match pipeline and hit read
   input  logic                        cmp_load,
   input  logic [KEY_W-1:0]            cmp_next,
-  input  logic                        lock_en,
+  input  logic                        c_move,
+  input  logic                        e_move,
+  input  logic                        l_move,
+  input  logic                        d_finish,
+  input  logic                        e_valid,
+  input  logic                        l_valid,
+  input  logic                        same_c,
+  input  logic                        same_e,
+  input  logic                        same_l,
   output logic                        open_any,
   output logic [CTX_W-1:0]            open_idx,
   output logic [1:0]                  open_gen,
   output logic [GROUPS-1:0]           open_chunk_valid,
   output logic [8:0]                  open_lo,
   output logic [8:0]                  open_hi,
-  output logic                        closed_any,
   output logic [TIME_W-1:0]           closed_deadline,
+  output logic                        l_closed_any,
 
   // Free context
   output logic                        free_any,
@@ -35,9 +42,9 @@ module window_table
 
   // Context write from the match pipeline
   input  logic                        wr_en,
-  input  logic                        wr_decide,
   input  logic                        wr_new,
   input  logic                        wr_correction,
+  input  logic [CTX_W-1:0]            wr_idx,
   input  logic [KEY_W-1:0]            wr_key,
   input  logic [TIME_W-1:0]           wr_deadline,
   input  logic [8:0]                  wr_s,
@@ -54,8 +61,8 @@ module window_table
   output logic                        stale_commit,
 
   // Sections being read
-  input  logic [PORTS-1:0]            rd_busy,
-  input  logic [PORTS-1:0][CTX_W-1:0] rd_busy_ctx,
+  input  logic [2*PORTS-1:0]            rd_busy,
+  input  logic [2*PORTS-1:0][CTX_W-1:0] rd_busy_ctx,
 
   // Release engine
   output logic                        rel_valid,
@@ -98,9 +105,12 @@ module window_table
   logic [N-1:0]               e_key_eq;
   logic [N-1:0]               e_cm_hit;
 
-  // Hits held for the decision
+  // Hits of the headers in the encode, classify and decide stages
   logic [N-1:0]               open_hit_q;
   logic [N-1:0]               closed_hit_q;
+  logic [N-1:0]               l_open_hit;
+  logic [N-1:0]               l_closed_hit;
+  logic [N-1:0]               d_hit;
   logic [N-1:0]               lock;
 
   // Per-entry strobes
@@ -141,22 +151,7 @@ module window_table
   logic                       dn_valid;
   logic [CTX_W-1:0]           dn_idx;
 
-  // Select the written entry one-hot
-  // The decide cycle writes the hit entry or the offered free one, and a
-  // write after a reservation goes to the entry that the decide chose.
   logic [N-1:0] free_oh_q;
-  logic [N-1:0] wr_pick;
-  logic [N-1:0] wr_target;
-
-  assign wr_pick = wr_new ? free_oh_q : open_hit_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_target <= '0;
-    end else if (wr_decide) begin
-      wr_target <= wr_pick;
-    end
-  end
 
   // Copy the key register for each group of four entries
   // The copies load at the same edge as the match pipeline's key, so the
@@ -176,7 +171,7 @@ module window_table
   end
 
   for (genvar i = 0; i < N; i++) begin : g_ctx
-    assign wr_sel[i]   = wr_en && (wr_decide ? wr_pick[i] : wr_target[i]);
+    assign wr_sel[i]   = wr_en && (wr_idx == CTX_W'(i));
     assign cm_sel[i]   = cmc_valid && (cmc_ctx == CTX_W'(i));
     assign sc_sel[i]   = sc4_valid && sc4_past && !lock[i] && (sc4_idx == CTX_W'(i));
     assign rel_mark[i] = sel_q[i] && sel_confirm;
@@ -233,20 +228,66 @@ module window_table
 
   // Register the hit vectors of the key register
   // A correction context frees itself at its release, so only a normal
-  // context counts as a closed hit and at most one can match.
+  // context counts as a closed hit and at most one can match. A context
+  // marked releasing at the compare edge is registered as a closed hit.
+  logic [N-1:0] open_now;
+  logic [N-1:0] closed_now;
+  logic [N-1:0] new_oh;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      open_now[i]   = e_key_eq[i] && (e_state[i] == ST_OPEN) && !rel_mark[i];
+      closed_now[i] = e_key_eq[i] && ((e_state[i] != ST_OPEN) || rel_mark[i]) && !e_correction[i];
+    end
+  end
+
+  assign new_oh = wr_new ? wr_sel : '0;
+
+  // Keep every stage's hits in step with the context writes
+  // A new context of the stage's key becomes its open hit, and a new context
+  // of another key that takes a closed entry removes that closed hit, so
+  // every header sees the writes of the headers ahead of it. An empty stage
+  // holds no hits, because they lock their contexts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_hit_q   <= '0;
       closed_hit_q <= '0;
-    end else if (cmp_en) begin
-      for (int i = 0; i < N; i++) begin
-        open_hit_q[i]   <= e_key_eq[i] && (e_state[i] == ST_OPEN);
-        closed_hit_q[i] <= e_key_eq[i] && (e_state[i] != ST_OPEN) && !e_correction[i];
+      l_open_hit   <= '0;
+      l_closed_hit <= '0;
+      d_hit        <= '0;
+    end else begin
+      if (c_move) begin
+        open_hit_q   <= same_c ? (open_now | new_oh) : (open_now & ~new_oh);
+        closed_hit_q <= closed_now & ~new_oh;
+      end else if (e_move || !e_valid) begin
+        open_hit_q   <= '0;
+        closed_hit_q <= '0;
+      end else begin
+        open_hit_q   <= same_e ? (open_hit_q | new_oh) : (open_hit_q & ~new_oh);
+        closed_hit_q <= closed_hit_q & ~new_oh;
+      end
+
+      if (e_move) begin
+        l_open_hit   <= same_e ? (open_hit_q | new_oh) : (open_hit_q & ~new_oh);
+        l_closed_hit <= closed_hit_q & ~new_oh;
+      end else if (l_move || !l_valid) begin
+        l_open_hit   <= '0;
+        l_closed_hit <= '0;
+      end else begin
+        l_open_hit   <= same_l ? (l_open_hit | new_oh) : (l_open_hit & ~new_oh);
+        l_closed_hit <= l_closed_hit & ~new_oh;
+      end
+
+      if (l_move) begin
+        d_hit <= l_open_hit | l_closed_hit;
+      end else if (d_finish) begin
+        d_hit <= '0;
       end
     end
   end
 
-  assign lock = lock_en ? (open_hit_q | closed_hit_q) : '0;
+  assign lock         = open_hit_q | closed_hit_q | l_open_hit | l_closed_hit | d_hit;
+  assign l_closed_any = |l_closed_hit;
 
   // Encode the hits and read the hit fields
   always_comb begin
@@ -267,7 +308,6 @@ module window_table
   end
 
   assign open_any   = |open_hit_q;
-  assign closed_any = |closed_hit_q;
 
   // Find the lowest free context
   // With no free context the lowest closed one is taken instead, so that
@@ -485,7 +525,7 @@ module window_table
     end else begin
       for (int i = 0; i < N; i++) begin
         busy_q[i] <= 1'b0;
-        for (int p = 0; p < PORTS; p++) begin
+        for (int p = 0; p < 2 * PORTS; p++) begin
           if (rd_busy[p] && rd_busy_ctx[p] == CTX_W'(i)) begin
             busy_q[i] <= 1'b1;
           end
@@ -506,14 +546,12 @@ module window_table
   end
 
   // Select the lowest ready context, then confirm it a cycle later
-  // The confirm is held off in the compare cycle so that a header never
-  // matches a context that turns releasing at the same edge.
   logic [N-1:0] sel_cand;
   logic         offer_free;
 
   assign sel_cand    = ready_q & ~lock;
   assign offer_free  = !rel_valid;
-  assign sel_confirm = offer_free && !cmp_en && |(sel_q & ready_q & ~lock);
+  assign sel_confirm = offer_free && |(sel_q & ready_q & ~lock);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
