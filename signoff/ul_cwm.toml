@@ -118,9 +118,10 @@ reason = "the scan flops are swapped in and stitched after placement"
 # Each build step damages a built file of the copy in place. The floorplan,
 # SLVT and four-state checks run their scripts directly, because their make
 # targets depend on the netlist or the placed database and could start
-# synthesis or layout in the copy. Instance names are those of the current
-# build, and the edit script stops on a name that is gone, so a rebuild that
-# renames one shows as a failed build step.
+# synthesis or layout in the copy. Cells that the layout creates are found by
+# their role (a leaf of a clock tree, the first repeater on a path between two
+# named registers), so their generated names never appear here. The edit script
+# stops with a FAIL line when nothing matches.
 [[fault]]
 name = "bank_not_mirrored"
 build = '''sed -i -E "s/^( +- u_bank0\.u_macro fakeram7_256x256 .*\)) FN /\1 N /" build/layout/3_place_detail.def && grep -q "u_bank0.u_macro fakeram7_256x256 .*) N " build/layout/3_place_detail.def'''
@@ -130,14 +131,14 @@ needs = ["build/layout/1_floorplan.def", "build/layout/3_place_detail.def"]
 
 [[fault]]
 name = "hold_buffer_in_clock_leaf"
-build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v swap clkbuf_leaf_3_rx_clk0 HB1xp67_ASAP7_75t_SL"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v leaf rx_clk0 HB1xp67_ASAP7_75t_SL INVxp33_ASAP7_75t_SL"
 command = "make --no-print-directory clock-report"
 says = "miss: rx_clk0 slow skew"
 needs = ["build/layout/6_final.v", "build/layout/6_final.spef"]
 
 [[fault]]
 name = "weak_tod_repeater"
-build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v swap rebuffer98253 INVxp33_ASAP7_75t_SL"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v repeater 'u_tod_capture.gray_out[3]' 'u_tod_sync_core.u_gray_sync.stage1[3]' INVxp33_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL"
 command = "make --no-print-directory gray-report"
 says = "miss: tod slow spread"
 needs = ["build/layout/6_final.v", "build/layout/6_final.spef"]
@@ -182,6 +183,15 @@ build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v drive odu_va
 command = "make --no-print-directory eqcheck"
 says = "FAIL final netlist against the RTL: not equivalent"
 needs = ["build/synth/ul_cwm.v", "build/synth/stages/*", "build/layout/6_final.v"]
+
+# The views check runs directly with the arguments of make views, because that
+# target writes the views again from the routed database.
+[[fault]]
+name = "lef_pin_missing"
+build = '''grep -q "^  PIN odu_valid$" build/layout/views/ul_cwm.lef && sed -i "/^  PIN odu_valid$/,/^  END odu_valid$/d" build/layout/views/ul_cwm.lef && ! grep -q "^  PIN odu_valid$" build/layout/views/ul_cwm.lef'''
+command = "python3 flow/views_check.py --netlist build/layout/views/ul_cwm.v --lef build/layout/views/ul_cwm.lef --blocked M1-M7 --supply-layers M8,M9 --lib build/layout/views/ul_cwm_ss.lib --lib build/layout/views/ul_cwm_ff.lib --func-sdc build/layout/views/ul_cwm_func.sdc --sdc build/layout/views/ul_cwm_func.sdc --sdc build/layout/views/ul_cwm_shift.sdc --reset core_rst_n=core_clk --reset rx_rst_n0=rx_clk0 --reset rx_rst_n1=rx_clk1 --reset rx_rst_n2=rx_clk2 --reset rx_rst_n3=rx_clk3 --reset tod_rst_n=tod_clk --no-arcs scan_en --no-arcs 'scan_out*'"
+says = "LEF has no pin odu_valid"
+needs = ["build/layout/views/ul_cwm.v", "build/layout/views/ul_cwm.lef", "build/layout/views/ul_cwm_ss.lib", "build/layout/views/ul_cwm_ff.lib", "build/layout/views/ul_cwm_func.sdc", "build/layout/views/ul_cwm_shift.sdc"]
 
 # Hand-off views
 # make views writes them from the routed database, and make update-views copies
