@@ -112,17 +112,10 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=late",
-      "+test=errors",
-      "+test=fragments",
-      "+test=pool",
-      "+test=small",
-      "+test=headers",
-      "+test=backpressure",
-      "+test=wrap",
-      "+test=registers",
-      "+test=statistics"
+      "+test=resets+late+errors+fragments",
+      "+test=pool+small+headers",
+      "+test=backpressure+wrap+registers+statistics",
+      "+test=linerate_one+linerate_shared+linerate_distinct+linerate_dense"
     ]
   },
   "spec": "doc/specification.rst",

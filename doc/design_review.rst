@@ -5,8 +5,9 @@ The plan of ul_cwm was reviewed against its requirements before design work
 started, by working concrete cases through it. Each fault that could be shown
 with a failing case is listed here with the fix and the test or run that
 covers it. The second table holds the cases found by a later review of the
-plan, after the first fixes. Test names are runs of the top-level testbench
-(``+test=NAME``), and sign-off items are checks of the sign-off command.
+plan, after the first fixes. Test names are cases of the top-level testbench
+(``+test=NAME``, and one bench run may hold several cases), and sign-off
+items are checks of the sign-off command.
 
 First review
 ------------
@@ -143,9 +144,11 @@ Second review
      - Two RUs send one key a cycle apart for a new 273-PRB section. The second
        gets the context at once through the match bypass and reads the slot
        map before the first header's chunks are written into it.
-     - Headers are decided one at a time, and the next header is compared only
-       after the previous reservation, slot map included, is written. A
-       header that cannot get its chunks is dropped whole and opens nothing.
+     - Headers are decided in arbitration order. A header of the same key as
+       one in flight gets each context write forwarded, and a header behind a
+       reservation of its key is classified again after the slot map is
+       written (H1 to H12 below). A header that cannot get its chunks is
+       dropped whole and opens nothing.
      - ``headers`` (ports 0 and 1 start a frame at the same time, each with
        a new 273-PRB section of one key, while 36 of the 64 chunks are held,
        so a second header that missed the first one's chunks would be
@@ -196,6 +199,139 @@ Second review
      - ``wrap`` (the ToD count moves by 66,313 ticks, more than one wrap,
        during a ToD reset, and the time stays invalid until a new epoch pair
        is loaded), ``resets`` (a ToD reset in mid-traffic)
+
+Review of the header pipeline
+-----------------------------
+
+The bench runs ``linerate_one`` to ``linerate_dense`` (one-PRB sections at
+line rate on one and four ports, and the densest two-PRB traffic) lost
+frames, so the header path was changed after RTL freeze: the match is
+pipelined and each reader keeps two headers outstanding with their PRBs
+parked. The change was reviewed in the same way before its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - A header waits in the compare stage behind a long reservation with an
+       open hit on a context that expires meanwhile, and is then admitted to
+       a context whose slots were already read for release.
+     - The compare stage compares again in every stalled cycle and registers
+       its hits only when it moves on; from the encode stage on, the hit
+       context is locked against release and the expiry scan.
+     - ``late``, ``resets``, ``workload``; no run forces the exact stall
+   * - H2
+     - high
+     - As H1 with a correction context, which is freed at release and
+       reopened by an older header of another key, so the younger header adds
+       into the other key's sums.
+     - Every younger hit on an entry written as new is cleared at compare,
+       encode and classify, unless it is of the same key.
+     - ``late``, ``pool``; no run forces the race
+   * - H3
+     - high
+     - One busy level cannot cover two admitted sections of a reader, so the
+       context of the second can be released before its parked PRB reaches
+       the combiner.
+     - Each reader has a busy entry for each outstanding section, from the
+       admitting result until the combiner takes its last PRB, and the
+       release selection checks all eight.
+     - ``late``, ``linerate_distinct``
+   * - H4
+     - high
+     - With one-PRB fragments, a PRB reads the kept slot map word before the
+       reservation of the next header rewrites it, and is written into the
+       wrong slot.
+     - The kept word is discarded when a section starts to hand over its
+       PRBs, after its own result.
+     - ``linerate_one`` (a new chunk every 16 fragments), ``fragments``
+   * - H5
+     - high
+     - The frame status is read before the results of the frame's last
+       headers return, so the commits undercount and the context is released
+       only at its deadline, flagged.
+     - The status waits until every section of the frame has handed over its
+       PRBs, and no header of the next frame is sent before the commits.
+     - ``linerate_one``, ``linerate_shared``, ``errors``
+   * - H6
+     - medium
+     - A parked PRB has left the elastic buffer and waits for its result, so
+       it is written back later than 7 core cycles after leaving the buffer.
+     - None yet. A PRB whose result is in goes straight to the combiner with
+       its 7-cycle count unchanged; a parked PRB waits up to 56 cycles first.
+       Reading ahead in the buffer by address would keep PRBs in the buffer
+       and needs a change of the buffer's read side. Listed as open.
+     - measured on ``workload`` and the ``linerate`` runs
+   * - H7
+     - medium
+     - The parking places and the pipelined match add cells at the frozen
+       outline.
+     - Measured: 125,096 synthesized cells against 117,955. Utilization at
+       the start of placement is given by the closing run.
+     - sign-off ``size``; floorplan check
+   * - H8
+     - medium
+     - The parking depth assumed a round trip without the slot map read.
+     - The round trip was measured (mean 12 to 15 cycles, at most 47), and
+       the depth of two sections is derived from it in the specification.
+     - ``linerate`` runs (buffer fill at most 6 of 64 words)
+   * - H9
+     - medium
+     - Two new sections of one stream in consecutive cycles could both pass
+       the chunk cap checked against a word read at arbitration.
+     - No fault: the cap is compared in the stream table's own read-modify-
+       write during reservation, one at a time and in order.
+     - ``pool``
+   * - H10
+     - medium
+     - Traffic that opens a new context with every header from every port
+       (one-port streams with distinct keys) needs a header every 3.8 cycles,
+       while a new context takes about 9.
+     - Stated in the specification as a limit: one new context every 8 cycles
+       or more; headers beyond that wait in the buffer. Listed as open.
+     - not run at that rate
+   * - H11
+     - medium
+     - An admit also sets the joined, outstanding and, for a correction
+       context, expected bits; written from stale values, two late joins lose
+       a port.
+     - No fault: these are bit-set updates merged by the entry with its
+       present value.
+     - ``late``, ``errors``
+   * - H12
+     - low
+     - The open-hit bit was not among the forwarded fields, so a second
+       context could open for one key.
+     - The open-hit bit is forwarded at encode and classify as at compare.
+     - ``linerate_shared`` (four ports, one key)
+   * - H13
+     - high
+     - On a port reset with a section admitted and its PRBs parked, the busy
+       entry is never cleared, and the context is never released.
+     - In an abort the reader waits for every outstanding result, drops its
+       sections (clearing their busy entries) and sends a bad commit for each
+       context.
+     - ``resets``
+   * - H14
+     - low
+     - The number of headers that can use a stream word read before a
+       configuration write was not bounded.
+     - At most eight headers are in the hub (two a reader), stated in the
+       specification.
+     - ``registers``
+   * - H15
+     - low
+     - The motivating rates did not include the frame overhead.
+     - The specification quotes 3.80 and 15.20 core cycles a header with
+       frame overhead (3.61 and 14.44 within a frame).
+     - ``linerate`` runs
 
 Findings of the layout runs
 ---------------------------

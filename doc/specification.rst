@@ -464,16 +464,32 @@ and 27.84 at each reader. A shortfall cannot be absorbed for long, because a
 1% short of the two-PRB rate therefore overflows a buffer within 853 headers
 a port.
 
-Four bench runs send this traffic at line rate, with every frame spaced by
+Four bench cases, run one after another in one bench run, send this traffic at line rate, with every frame spaced by
 its link overhead and every port clock at the fast end of its tolerance. In
 ``linerate_one`` port 0 sends 768 one-PRB sections (fragments of three
 256-PRB sections, so that one context holds each). In ``linerate_shared`` all
 four ports send the same 512 sections, three rx cycles apart. In
 ``linerate_distinct`` each port sends 512 sections of its own stream, whose
 expected RU mask is that port alone. In ``linerate_dense`` all four ports send
-896 two-PRB sections. Each run fails if a frame is lost or a sum differs from
+896 two-PRB sections. Each case fails if a frame is lost or a sum differs from
 the reference model, and reports the header rate that it offered at each
 port and at the four together.
+
+With the pipelined match and two outstanding headers a reader, every case
+passes with no frame lost, so the block sustains the offered rates:
+
+=====================  ==========================  =================
+Case                   Hub (core cycles a header)  Each port
+=====================  ==========================  =================
+``linerate_one``       15.17 (one port)            15.17
+``linerate_shared``    3.80                        15.16
+``linerate_distinct``  3.79                        15.1
+``linerate_dense``     6.96                        27.8
+=====================  ==========================  =================
+
+The fullest elastic buffer held 6 of its 64 words (``linerate_distinct``) and
+1 word in the other cases, against 63 words and lost frames before the
+change (run 07).
 
 Combiner
 --------

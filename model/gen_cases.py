@@ -22,6 +22,8 @@ TOD_PHASE_NS = 1.0
 RESET_RELEASE_NS = 40.0
 CORE_READY_NS = RESET_RELEASE_NS + SWEEP_MAX_NS
 TRAFFIC_START_NS = 1200.0
+# Preamble and start delimiter, FCS and inter-frame gap around a client frame
+LINK_OVERHEAD_BYTES = 8 + 4 + 12
 
 RESET_CODES = {"core": 0, "rx0": 1, "rx1": 2, "rx2": 3, "rx3": 4, "tod": 5}
 ODU_MODES = {"ready": 0, "toggle": 1, "low": 2}
@@ -50,6 +52,7 @@ class Case:
         self.end_ns = None
         self.drain_ns = drain_ns
         self.ignored = set()
+        self.mark_headers = False
         self.model = UlCwmModel()
         self.model.count_start = count_start
 
@@ -89,6 +92,19 @@ class Case:
     def send(self, port, frame, at_ns=None, measured=False, ignored=False):
         """Queue a frame on a port; at_ns None sends it back to back with the one before."""
         self.frames[port].append((at_ns, frame, measured, ignored))
+
+    def send_at_line_rate(self, port, frames, start_ns):
+        """Queue frames on an idle port, each spaced by its link overhead as a 25GbE MAC sends them."""
+        first = 1
+        while self.rx_edge(port, first - 1) < start_ns:
+            first += 1
+        wire_bytes = 0
+        for frame in frames:
+            # Start at the first word boundary after the previous frame's share of the link
+            edge = first + (wire_bytes + 7) // 8
+            self.send(port, frame, at_ns=self.rx_edge(port, edge - 1) - 0.5)
+            wire_bytes += len(frame.to_bytes()) + LINK_OVERHEAD_BYTES
+        return self.rx_edge(port, first + (wire_bytes + 7) // 8)
 
     def config(self, at_ns, commands, **options):
         self.tag = (self.tag + 1) & 0xFF
@@ -233,9 +249,10 @@ class Case:
             for at_ns, frame, data, words, times, measured, ignored in timed[port]:
                 if at_ns is not None:
                     lines.append(entry80(0x01, 0, int(at_ns * 1000)))
-                for value, sop, eop, mty in words:
+                marks = header_words(frame) if self.mark_headers else set()
+                for index, (value, sop, eop, mty) in enumerate(words):
                     control = int(sop) | (int(eop) << 1) | ((mty if eop else 0) << 2) \
-                        | (int(frame.err and eop) << 5) | (int(measured) << 6)
+                        | (int(frame.err and eop) << 5) | (int(measured) << 6) | (int(index in marks) << 7)
                     lines.append(entry80(0x00, control, value))
             lines.append(entry80(0x0F, 0, 0))
             write_hex(f"{prefix}.port{port}.hex", lines)
@@ -290,6 +307,16 @@ class Case:
         print(f"{self.name}: {sum(len(f) for f in self.frames)} frames, "
               f"{len(self.configs)} configuration packets, {len(table)} expected packets, "
               f"{len(beats)} beats, end {self.end_ns:.0f} ns")
+
+
+def header_words(frame):
+    """Client stream words in which a section header ends."""
+    offset = 26 + (4 if frame.vlan else 0)
+    words = set()
+    for section in frame.sections[:32]:
+        words.add((offset + 3) // 8)
+        offset += 4 + 28 * len(section.prbs)
+    return words
 
 
 def entry80(op, control, value):
@@ -907,6 +934,93 @@ def case_statistics():
     case.end(20000.0)
     return case
 
+
+def case_reopen():
+    case = Case("reopen", seed=17)
+    case.setup({12: (0xF, 2, 40), 13: (0xF, 2, 16)}, deadline_base=800)
+    other = case.reference[:3] + (case.reference[3] + 2,)
+    deadline_ns = case.ns_at_time(case.nominal + 800)
+
+    # Entries 0 to 5 are opened and closed once before stream 12 fills the table
+    for port in range(PORTS):
+        sections = [case.section(i, 0, 2) for i in range(6)]
+        case.send(port, case.ru_frame(sections, eaxc=0x010D, symbol_key=other), at_ns=TRAFFIC_START_NS)
+
+    # Sections 0 to 5 take entries 6 to 11, sections 6 to 11 the closed entries 0 to 5
+    for port in (0, 1, 3):
+        sections = [case.section(i, 0, 2) for i in range(12)]
+        case.send(port, case.ru_frame(sections, eaxc=0x010C), at_ns=2400.0)
+
+    # Port 2 joins all twelve in one frame that is still being read when they expire. A
+    # skipped section holds its later fragments back until the twelve are closed, so the
+    # fragments reopen seven of the entries as corrections and the frame commits 19
+    # contexts, some of them in an entry that it already committed under its old generation.
+    spacer_prbs = int((deadline_ns + 1100.0 - 2750.0) / RX_PERIOD_NS * 8 / 28)
+    sections = [case.section(i, 0, 2) for i in range(12)]
+    sections.append(case.section(40, 0, spacer_prbs, rb=1))
+    sections += [case.section(i, 2, 2) for i in range(6, 12)]
+    sections += [case.section(0, 2, 2), case.section(6, 4, 2)]
+    case.send(2, case.ru_frame(sections, eaxc=0x010C), at_ns=2400.0)
+    case.read_all(deadline_ns + 3500.0, streams=[12, 13])
+    case.end(deadline_ns + 5000.0)
+    return case
+
+
+def fragment_frames(case, section_ids, size, width, eaxc):
+    """Frames of 32 fragments, width PRBs each, that cover PRBs 0 to size - 1 of every section."""
+    fragments = [(section_id, start) for section_id in section_ids for start in range(0, size, width)]
+    frames = []
+    for first in range(0, len(fragments), 32):
+        sections = [case.section(section_id, start, width) for section_id, start in fragments[first:first + 32]]
+        frames.append(case.ru_frame(sections, eaxc=eaxc, vlan=True))
+    return frames
+
+
+def line_rate_case(name, seed, ports, streams, plan, deadline_base, stagger_rx=0):
+    case = Case(name, seed=seed, ppm=(-100, -100, -100, -100))
+    case.mark_headers = True
+    case.setup(streams, deadline_base=deadline_base)
+
+    # Send every port's frames at line rate, the ports stagger_rx rx cycles apart
+    finish_ns = 0.0
+    for port in ports:
+        start_ns = TRAFFIC_START_NS + port * stagger_rx * RX_PERIOD_NS
+        finish_ns = max(finish_ns, case.send_at_line_rate(port, plan(case, port), start_ns))
+    case.read_all(finish_ns + 2500.0, streams=sorted(streams))
+    case.end(finish_ns + 4000.0)
+    return case
+
+
+def case_linerate_one():
+    # Three 256-PRB sections in one-PRB fragments, 768 headers in 24 frames
+    return line_rate_case("linerate_one", 13, [0], {0x10: (0x1, 256, 64)},
+                          lambda case, port: fragment_frames(case, (1, 2, 3), 256, 1, 0x0110),
+                          deadline_base=4600)
+
+
+def case_linerate_shared():
+    # Every RU sends the same two 256-PRB sections in one-PRB fragments, three rx cycles after the last
+    return line_rate_case("linerate_shared", 14, range(PORTS), {0x11: (0xF, 256, 64)},
+                          lambda case, port: fragment_frames(case, (1, 2), 256, 1, 0x0111),
+                          deadline_base=3400, stagger_rx=3)
+
+
+def case_linerate_distinct():
+    # Each port carries its own stream, four 128-PRB sections in one-PRB fragments
+    streams = {0x20 + port: (1 << port, 128, 32) for port in range(PORTS)}
+    return line_rate_case("linerate_distinct", 15, range(PORTS), streams,
+                          lambda case, port: fragment_frames(case, (1, 2, 3, 4), 128, 1, 0x0120 + port),
+                          deadline_base=3400, stagger_rx=1)
+
+
+def case_linerate_dense():
+    # Two-PRB fragments from four RUs. The 64-word buffer holds 8.5 such sections, so a hub
+    # 1% short of the link rate overflows within 853 headers a port: send 896.
+    return line_rate_case("linerate_dense", 16, range(PORTS), {0x12: (0xF, 256, 64)},
+                          lambda case, port: fragment_frames(case, range(1, 8), 256, 2, 0x0112),
+                          deadline_base=5600, stagger_rx=3)
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -920,6 +1034,11 @@ CASES = {
     "wrap": case_wrap,
     "registers": case_registers,
     "statistics": case_statistics,
+    "reopen": case_reopen,
+    "linerate_one": case_linerate_one,
+    "linerate_shared": case_linerate_shared,
+    "linerate_distinct": case_linerate_distinct,
+    "linerate_dense": case_linerate_dense,
 }
 
 

@@ -109,10 +109,15 @@ module ul_cwm_tb;
   logic [127:0] exp_beats [BEAT_DEPTH];
   logic [255:0] exp_packets [PACKET_DEPTH];
   logic [95:0] exp_responses [RESPONSE_DEPTH];
-  bit          named;
-  bit          loaded;
+  bit          named = 0;
+  bit          loaded = 0;
   int          packet_count;
   real         watchdog_ns;
+  real         origin_ns;
+  int          parked;
+  string       case_names [$];
+  string       failed_names;
+  int          failed_count;
 
   // Bench state
   int  failures;
@@ -141,34 +146,51 @@ module ul_cwm_tb;
     $display("[%0t] CHECK %s: ok", $time, message);
   endtask
 
+  // Time since the start of the case
+  function automatic real case_time();
+    return $realtime - origin_ns;
+  endfunction
+
+  // Find a missing case file
+  function automatic string missing_file(input string name);
+    string suffixes [10] = '{"par", "cfg", "ctl", "exp", "pkt", "rsp", "port0", "port1", "port2", "port3"};
+    foreach (suffixes[s]) begin
+      string path;
+      int    descriptor;
+      path = {"tests/cases/", name, ".", suffixes[s], ".hex"};
+      descriptor = $fopen(path, "r");
+      if (descriptor == 0) begin
+        return path;
+      end
+      $fclose(descriptor);
+    end
+    return "";
+  endfunction
+
   // Load the case
-  initial begin
-    $timeformat(-9, 1, " ns", 10);
-    named = 0;
-    loaded = 0;
-    failures = 0;
-    checks = 0;
-    matched_count = 0;
-    unexpected = 0;
-    expected_sequence = 0;
-    credit_bytes = 0.0;
-    ending = 0;
-    measuring = 0;
-    for (int i = 0; i < PACKET_DEPTH; i++) begin
-      matched[i] = 0;
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      first_sop_ns[p] = -1.0;
-      last_eop_ns[p] = -1.0;
-    end
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 0.709;
-    end
+  // Clear every table first, because $readmemh leaves the entries that a file does not hold.
+  task automatic load_case(input string name);
+    test = name;
     $display("ul_cwm_tb: test %s, core clock period %0.3f ns", test, core_period);
     named = 1;
+    for (int i = 0; i < PARAM_DEPTH; i++) begin
+      params[i] = 'x;
+    end
+    for (int i = 0; i < CFG_DEPTH; i++) begin
+      cfg_stream[i] = 'x;
+    end
+    for (int i = 0; i < CTL_DEPTH; i++) begin
+      controls[i] = 'x;
+    end
+    for (int i = 0; i < BEAT_DEPTH; i++) begin
+      exp_beats[i] = 'x;
+    end
+    for (int i = 0; i < PACKET_DEPTH; i++) begin
+      exp_packets[i] = 'x;
+    end
+    for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+      exp_responses[i] = 'x;
+    end
     $readmemh({"tests/cases/", test, ".par.hex"}, params);
     $readmemh({"tests/cases/", test, ".cfg.hex"}, cfg_stream);
     $readmemh({"tests/cases/", test, ".ctl.hex"}, controls);
@@ -182,22 +204,24 @@ module ul_cwm_tb;
       fail("case has more expected packets than the bench holds");
     end
     $display("ul_cwm_tb: %0d expected packets, watchdog at %0.0f ns", packet_count, watchdog_ns);
-    loaded = 1;
-  end
+  endtask
 
   // Core clock
   // Split the period into whole picoseconds, so 0.709 ns runs as 354 ps high and 355 ps low
   initial begin
     real high;
     core_clk = 0;
-    wait (named);
-    high = real'(int'(core_period * 500.0 - 0.5)) / 1000.0;
-    #(0.5);
     forever begin
-      core_clk = 1;
-      #(high);
-      core_clk = 0;
-      #(core_period - high);
+      wait (loaded);
+      high = real'(int'(core_period * 500.0 - 0.5)) / 1000.0;
+      #(origin_ns + 0.5 - $realtime);
+      while (loaded) begin
+        core_clk = 1;
+        #(high);
+        core_clk = 0;
+        #(core_period - high);
+      end
+      parked++;
     end
   end
 
@@ -208,18 +232,21 @@ module ul_cwm_tb;
     tod_clk = 0;
     tod_count = 16'd0;
     tod_gray = 16'd0;
-    wait (loaded);
-    tod_count = params[0][15:0] - 16'd1;
-    tod_gray = tod_count ^ (tod_count >> 1);
-    #(1.0 - $realtime);
     forever begin
-      tod_clk = 1;
-      tod_count = tod_count + 16'd1;
-      #(0.05);
+      wait (loaded);
+      tod_count = params[0][15:0] - 16'd1;
       tod_gray = tod_count ^ (tod_count >> 1);
-      #(1.95);
-      tod_clk = 0;
-      #(2.0);
+      #(origin_ns + 1.0 - $realtime);
+      while (loaded) begin
+        tod_clk = 1;
+        tod_count = tod_count + 16'd1;
+        #(0.05);
+        tod_gray = tod_count ^ (tod_count >> 1);
+        #(1.95);
+        tod_clk = 0;
+        #(2.0);
+      end
+      parked++;
     end
   end
 
@@ -229,32 +256,29 @@ module ul_cwm_tb;
       real period;
       real next_edge;
       rx_clk[p] = 0;
-      wait (loaded);
-      period = real'(params[3 + p]) / 1.0e6;
-      next_edge = real'(params[7 + p]) / 1.0e6;
-      #(next_edge - $realtime);
       forever begin
-        rx_clk[p] = 1;
-        #(period / 2.0);
-        rx_clk[p] = 0;
-        next_edge = next_edge + period;
-        #(next_edge - $realtime);
+        wait (loaded);
+        period = real'(params[3 + p]) / 1.0e6;
+        next_edge = real'(params[7 + p]) / 1.0e6;
+        #(origin_ns + next_edge - $realtime);
+        while (loaded) begin
+          rx_clk[p] = 1;
+          #(period / 2.0);
+          rx_clk[p] = 0;
+          next_edge = next_edge + period;
+          #(origin_ns + next_edge - $realtime);
+        end
+        parked++;
       end
     end
   end
 
   // Resets and control events
-  initial begin
-    core_rst_n = 0;
-    tod_rst_n = 0;
-    rx_rst_n = '0;
-    scan_en = 0;
-    scan_in = '0;
+  task automatic run_stimulus();
     #(40.0);
     core_rst_n = 1;
     tod_rst_n = 1;
     rx_rst_n = '1;
-    wait (loaded);
     for (int i = 0; i < CTL_DEPTH; i++) begin
       logic [7:0]  code;
       logic [55:0] argument;
@@ -262,8 +286,8 @@ module ul_cwm_tb;
       code = controls[i][127:120];
       argument = controls[i][119:64];
       at_ns = real'(controls[i][63:0]) / 1000.0;
-      if (at_ns > $realtime) begin
-        #(at_ns - $realtime);
+      if (at_ns > case_time()) begin
+        #(at_ns - case_time());
       end
       if (code == 8'h01) begin
         apply_reset(argument[7:0], real'(argument[55:8]) / 1000.0);
@@ -279,7 +303,7 @@ module ul_cwm_tb;
         break;
       end
     end
-  end
+  endtask
 
   task automatic apply_reset(input logic [7:0] which, input real width);
     $display("[%0t] reset %0d asserted for %0.3f ns", $time, which, width);
@@ -297,6 +321,50 @@ module ul_cwm_tb;
     $display("[%0t] reset %0d released", $time, which);
   endtask
 
+  // Header rate
+  // Counted at the ports, since the bench may not look inside the design: a word that the
+  // case marks holds the end of a section header.
+  logic [PORTS-1:0] header_mark;
+  int               header_count [PORTS];
+  real              header_first_ns [PORTS];
+  real              header_last_ns [PORTS];
+  real              section_last_ns;
+  logic [7:0]       egress_type;
+
+  initial begin
+    header_mark = '0;
+    section_last_ns = -1.0;
+    egress_type = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      header_count[p] = 0;
+      header_first_ns[p] = -1.0;
+      header_last_ns[p] = -1.0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_header_rate
+    always @(posedge rx_clk[p]) begin
+      if (rx_valid[p] && header_mark[p]) begin
+        if (header_count[p] == 0) begin
+          header_first_ns[p] = $realtime;
+        end
+        header_count[p] = header_count[p] + 1;
+        header_last_ns[p] = $realtime;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && odu_valid === 1'b1 && odu_ready) begin
+      if (odu_sop) begin
+        egress_type = odu_data[127:120];
+      end
+      if (odu_eop && (egress_type == 8'h01 || egress_type == 8'h02)) begin
+        section_last_ns = $realtime;
+      end
+    end
+  end
+
   // Port drivers
   for (genvar p = 0; p < PORTS; p++) begin : g_ru
     logic [79:0] stream [STREAM_DEPTH];
@@ -304,19 +372,22 @@ module ul_cwm_tb;
     bit          measured;
 
     initial begin
-      wait (named);
-      $readmemh($sformatf("tests/cases/%s.port%0d.hex", test, p), stream);
-    end
-
-    initial begin
-      index = 0;
-      measured = 0;
-      rx_valid[p] = 0;
-      rx_data[p] = '0;
-      rx_sop[p] = 0;
-      rx_eop[p] = 0;
-      rx_mty[p] = '0;
-      rx_err[p] = 0;
+      forever begin
+        wait (named);
+        for (int i = 0; i < STREAM_DEPTH; i++) begin
+          stream[i] = 'x;
+        end
+        $readmemh($sformatf("tests/cases/%s.port%0d.hex", test, p), stream);
+        index = 0;
+        measured = 0;
+        rx_valid[p] = 0;
+        rx_data[p] = '0;
+        rx_sop[p] = 0;
+        rx_eop[p] = 0;
+        rx_mty[p] = '0;
+        rx_err[p] = 0;
+        wait (!named);
+      end
     end
 
     always @(posedge rx_clk[p]) begin
@@ -331,7 +402,7 @@ module ul_cwm_tb;
       end
       if (loaded) begin
         entry = stream[index];
-        if (entry[79:72] == 8'h01 && $realtime >= real'(entry[63:0]) / 1000.0) begin
+        if (entry[79:72] == 8'h01 && case_time() >= real'(entry[63:0]) / 1000.0) begin
           index++;
           entry = stream[index];
         end
@@ -343,6 +414,7 @@ module ul_cwm_tb;
           rx_mty[p] <= entry[68:66];
           rx_err[p] <= entry[69];
           measured <= entry[70];
+          header_mark[p] <= entry[71];
           index++;
         end else begin
           rx_valid[p] <= 0;
@@ -350,6 +422,7 @@ module ul_cwm_tb;
           rx_eop[p] <= 0;
           rx_mty[p] <= '0;
           rx_err[p] <= 0;
+          header_mark[p] <= 0;
         end
       end
     end
@@ -358,15 +431,6 @@ module ul_cwm_tb;
   // Configuration driver
   int cfg_index;
 
-  initial begin
-    cfg_index = 0;
-    cfg_valid = 0;
-    cfg_data = '0;
-    cfg_sop = 0;
-    cfg_eop = 0;
-    cfg_mty = '0;
-  end
-
   always @(posedge core_clk) begin
     logic [79:0] entry;
     if (loaded && (!cfg_valid || cfg_ready === 1'b1)) begin
@@ -374,7 +438,7 @@ module ul_cwm_tb;
         cfg_index++;
       end
       entry = cfg_stream[cfg_index];
-      if (entry[79:72] == 8'h01 && $realtime >= real'(entry[63:0]) / 1000.0) begin
+      if (entry[79:72] == 8'h01 && case_time() >= real'(entry[63:0]) / 1000.0) begin
         cfg_index++;
         entry = cfg_stream[cfg_index];
       end
@@ -394,12 +458,6 @@ module ul_cwm_tb;
   end
 
   // Egress ready pattern
-  initial begin
-    odu_mode = 2'd0;
-    odu_lfsr = 16'hACE1;
-    odu_ready = 1;
-  end
-
   always @(posedge core_clk) begin
     odu_lfsr <= {odu_lfsr[14:0], odu_lfsr[15] ^ odu_lfsr[13] ^ odu_lfsr[12] ^ odu_lfsr[10]};
     case (odu_mode)
@@ -410,11 +468,6 @@ module ul_cwm_tb;
   end
 
   // Output checks while the core is in reset
-  initial begin
-    core_reset_acted = 0;
-    core_reset_edges = 0;
-  end
-
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_edges <= core_reset_edges + 1;
@@ -436,10 +489,6 @@ module ul_cwm_tb;
   // Allow one core edge for the synchronous reset of the output registers, then
   // hold both outputs low while the sweep runs.
   int core_reset_age;
-
-  initial begin
-    core_reset_age = -1;
-  end
 
   always @(negedge core_rst_n) begin
     if (core_reset_acted) begin
@@ -464,14 +513,6 @@ module ul_cwm_tb;
   logic [127:0] held_data;
   logic [6:0]   held_control;
   bit           held;
-
-  initial begin
-    beat_count = 0;
-    in_packet = 0;
-    held = 0;
-    held_data = '0;
-    held_control = '0;
-  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -797,22 +838,24 @@ module ul_cwm_tb;
     return count;
   endfunction
 
-  initial begin
-    wait (loaded);
-    wait (ending);
-    while (missing_count() > 0 && $realtime < watchdog_ns) begin
-      #(100.0);
-    end
-    #(2000.0);
-    finish_run();
-  end
-
-  initial begin
-    wait (loaded);
-    #(watchdog_ns + 2500.0);
-    $display("[%0t] watchdog expired", $time);
-    finish_run();
-  end
+  // Run the stimulus and drain the egress, within the watchdog
+  task automatic run_case();
+    fork
+      begin
+        run_stimulus();
+        wait (ending);
+        while (missing_count() > 0 && case_time() < watchdog_ns) begin
+          #(100.0);
+        end
+        #(2000.0);
+      end
+      begin
+        #(watchdog_ns + 2500.0);
+        $display("[%0t] watchdog expired", $time);
+      end
+    join_any
+    disable fork;
+  endtask
 
   task automatic finish_run();
     int missing;
@@ -839,14 +882,58 @@ module ul_cwm_tb;
     if (measuring) begin
       report_throughput();
     end
+    report_header_rate();
     $display("SUMMARY test %s: %0d checks passed, %0d failures, %0d of %0d packets matched, %0d missing, %0d unexpected",
              test, checks, failures, matched_count, packet_count, missing, unexpected);
     if (failures == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      failed_names = {failed_names, " ", test};
+      failed_count++;
     end
-    $finish;
+  endtask
+
+  task automatic report_header_rate();
+    int  total;
+    real first;
+    real last;
+    real cycles;
+    total = 0;
+    first = -1.0;
+    last = -1.0;
+
+    // Report each port, then the four together
+    for (int p = 0; p < PORTS; p++) begin
+      if (header_count[p] < 2) begin
+        continue;
+      end
+      cycles = (header_last_ns[p] - header_first_ns[p]) / core_period;
+      $display("RATE port %0d: %0d headers in %0.0f core cycles, %0.2f core cycles a header",
+               p, header_count[p], cycles, cycles / real'(header_count[p] - 1));
+      total = total + header_count[p];
+      if (first < 0.0 || header_first_ns[p] < first) begin
+        first = header_first_ns[p];
+      end
+      if (header_last_ns[p] > last) begin
+        last = header_last_ns[p];
+      end
+    end
+    if (total < 2) begin
+      return;
+    end
+    cycles = (last - first) / core_period;
+    $display("RATE ports together: %0d headers in %0.0f core cycles, %0.2f core cycles a header, %0.4f headers a core cycle",
+             total, cycles, cycles / real'(total - 1), real'(total - 1) / cycles);
+
+    // Time the drain, from the last header in to the last section packet out
+    if (section_last_ns < last) begin
+      $display("RATE no section packet left after the last header");
+      return;
+    end
+    cycles = (section_last_ns - first) / core_period;
+    $display("RATE last section packet %0.0f core cycles after the last header; %0d headers in %0.0f core cycles to it, %0.2f core cycles a header",
+             (section_last_ns - last) / core_period, total, cycles, cycles / real'(total));
   endtask
 
   task automatic report_throughput();
@@ -871,5 +958,134 @@ module ul_cwm_tb;
     $display("measuring window %0.1f ns, %0.0f ingress bytes of fully combined packets", window, credit_bytes);
     $display("FIGURE mprb_per_s %0.2f", credit_bytes / 28.0 / window * 1000.0);
   endtask
+
+  // Case sequence
+  // A run may name several cases (+test=late+errors), each started from a reset of every
+  // domain with its own clocks. A failed case does not stop the later ones. Its $error is
+  // raised once at the end of the run, because the simulator stops at the first $error.
+
+  // Clear the bench state that a case changes
+  task automatic clear_bench();
+    failures = 0;
+    checks = 0;
+    matched_count = 0;
+    unexpected = 0;
+    expected_sequence = 0;
+    credit_bytes = 0.0;
+    ending = 0;
+    measuring = 0;
+    parked = 0;
+    for (int i = 0; i < PACKET_DEPTH; i++) begin
+      matched[i] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_sop_ns[p] = -1.0;
+      last_eop_ns[p] = -1.0;
+      header_count[p] = 0;
+      header_first_ns[p] = -1.0;
+      header_last_ns[p] = -1.0;
+    end
+    header_mark = '0;
+    section_last_ns = -1.0;
+    egress_type = '0;
+    cfg_index = 0;
+    cfg_valid = 0;
+    cfg_data = '0;
+    cfg_sop = 0;
+    cfg_eop = 0;
+    cfg_mty = '0;
+    odu_mode = 2'd0;
+    odu_lfsr = 16'hACE1;
+    odu_ready = 1;
+    core_reset_acted = 0;
+    core_reset_edges = 0;
+    core_reset_age = -1;
+    beat_count = 0;
+    in_packet = 0;
+    held = 0;
+    held_data = '0;
+    held_control = '0;
+  endtask
+
+  initial begin : run_cases
+    string list;
+    int    start;
+    $timeformat(-9, 1, " ns", 10);
+    core_rst_n = 0;
+    tod_rst_n = 0;
+    rx_rst_n = '0;
+    scan_en = 0;
+    scan_in = '0;
+    origin_ns = 0.0;
+    failed_names = "";
+    failed_count = 0;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.709;
+    end
+
+    // Split the list at each plus sign
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        if (i > start) begin
+          case_names.push_back(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+    if (case_names.size() == 0) begin
+      $display("ul_cwm_tb: no case named in +test=%s", list);
+      failed_names = " (none)";
+      failed_count = 1;
+    end
+
+    // Run each case from reset
+    foreach (case_names[c]) begin
+      if (missing_file(case_names[c]) != "") begin
+        $display("FAIL test %s: %s not found", case_names[c], missing_file(case_names[c]));
+        $display("BENCH FAIL");
+        failed_names = {failed_names, " ", case_names[c]};
+        failed_count++;
+        continue;
+      end
+      if (c > 0) begin
+        origin_ns = $ceil($realtime + 100.0);
+        #(origin_ns - $realtime);
+      end
+      if (case_names.size() > 1) begin
+        $display("[%0t] case %0d of %0d", $time, c + 1, case_names.size());
+      end
+      clear_bench();
+      load_case(case_names[c]);
+      loaded = 1;
+      run_case();
+
+      // Stop every clock low, judge the case, then hold every domain in reset
+      loaded = 0;
+      wait (parked == PORTS + 2);
+      finish_run();
+      core_rst_n = 0;
+      tod_rst_n = 0;
+      rx_rst_n = '0;
+      named = 0;
+    end
+
+    // Judge the run
+    if (case_names.size() != 1) begin
+      $display("RUN %0d cases, %0d failed%s", case_names.size(), failed_count, failed_names);
+      if (failed_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+    end
+    if (failed_count > 0) begin
+      $error("test%s failed", failed_names);
+    end
+    $finish;
+  end
 
 endmodule
