@@ -106,7 +106,7 @@ $(LAYOUT_DIR)/3_place_detail.odb: $(LAYOUT_DIR)/3_place_detail.sha
 	@cat $(LAYOUT_DIR)/3_place_detail.rpt
 
 # Clock trees, setup and hold repair
-$(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place_detail.odb $(ROUTE_SCRIPTS) flow/cts.tcl FORCE
+$(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place_detail.odb $(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl FORCE
 	$(update_stamp)
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
@@ -255,6 +255,40 @@ clock-report:
 gray-report:
 	$(call run_report,scripts/gray_report.tcl,6_final_gray_report)
 
+# Worst setup and hold paths of each mode, with the cause of each
+# Each mode is timed in a session of its own, as sign-off does, and the sections
+# are joined into one report.
+TIMING_MODES := func shift
+
+.PHONY: worst-paths
+worst-paths:
+	@status=0; \
+	for mode in $(TIMING_MODES); do \
+	  TIMING_MODE=$$mode TIMING_SDC=constraints/$$mode.sdc \
+	    $(call run_report,scripts/worst_paths.tcl,6_final_worst_paths_$$mode) || status=1; \
+	done; \
+	rm -f $(REPORT_DIR)/6_final_worst_paths.rpt; \
+	if cat $(foreach mode,$(TIMING_MODES),$(REPORT_DIR)/6_final_worst_paths_$(mode).rpt) \
+	     > $(REPORT_DIR)/6_final_worst_paths.new; then \
+	  mv $(REPORT_DIR)/6_final_worst_paths.new $(REPORT_DIR)/6_final_worst_paths.rpt; \
+	else \
+	  rm -f $(REPORT_DIR)/6_final_worst_paths.new; status=1; \
+	fi; \
+	exit $$status
+
+# Hold cells by class and clock
+# HOLD_LAYOUT may name any routed database or DEF of the flow.
+HOLD_LAYOUT := $(LAYOUT_DIR)/6_final.odb
+hold_report  = $(REPORT_DIR)/$(basename $(notdir $(HOLD_LAYOUT)))_hold_cells
+
+.PHONY: hold-cells
+hold-cells:
+	@HOLD_INPUT=$(HOLD_LAYOUT) REPORT_FILE=$(hold_report).rpt \
+	  $(call run_layout,scripts/hold_cells.tcl,$(hold_report).log); \
+	status=$$?; grep '^hold cells:' $(hold_report).log; \
+	if [ -f $(hold_report).rpt ]; then cat $(hold_report).rpt; fi; \
+	exit $$status
+
 # Bump feed points of the IR drop check, from the floorplan's top straps
 .PHONY: power-sources
 power-sources: $(LAYOUT_DIR)/1_floorplan.odb
@@ -317,9 +351,12 @@ run-steps:
 	test $$failed -eq 0
 
 # Small picture for the README
-# The viewer hides standard cells below a size on screen, so the layout is drawn
-# large and then scaled down.
+# The routed clock trees are drawn large over the macros and then scaled down
+# with ImageMagick (Debian package imagemagick). As with the reports there is no
+# prerequisite, so a missing routed DEF fails.
 .PHONY: readme-picture
-readme-picture: $(LAYOUT_DIR)/3_place_detail.odb flow/picture.tcl
-	PICTURE_WIDTH=1000 PICTURE_FILE=$(LAYOUT_DIR)/ul_cwm_place_large.png $(call run_viewer,flow/picture.tcl,$(LAYOUT_DIR)/picture_large.log)
-	/usr/bin/convert $(LAYOUT_DIR)/ul_cwm_place_large.png -resize 480x -colors 64 runs/ul_cwm_place.png
+readme-picture:
+	@test -x /usr/bin/convert || { echo "readme-picture: /usr/bin/convert is missing, install imagemagick"; exit 1; }
+	PICTURE_FILE=$(REPORT_DIR)/ul_cwm_routed_large.png \
+	  $(call run_viewer,flow/routed_picture.tcl,$(REPORT_DIR)/routed_picture.log)
+	/usr/bin/convert $(REPORT_DIR)/ul_cwm_routed_large.png -resize 480x -colors 64 runs/ul_cwm_routed.png

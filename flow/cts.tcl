@@ -111,6 +111,10 @@ foreach entry $macro_clock_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 
+# Order the scan chains by clock leaf
+# Shift links between flops on different leaves took most of the scan hold cells.
+source $flow_dir/scan_reorder.tcl
+
 # Spread the tree's buffers
 # The builder leaves the leaf buffers of a branch beside the buffer that drives
 # them, and up to twenty of them stood in a few square microns at the bank
@@ -136,7 +140,7 @@ foreach port $clock_ports {
 puts "Trunk nets with $trunk_rule: $trunk_count"
 
 # Time with the built tree
-puts "Macro clock pins with the SRAM hold margin: [read_tree_constraints]"
+read_tree_constraints
 estimate_parasitics -placement
 set tree_figures [clock_figures $clock_ports]
 print_clock_figures stdout $tree_figures

@@ -195,9 +195,6 @@ set trunk_spacing_factor 2
 # Slew repair keeps 10% of each limit in hand, because sign-off extracts the
 # routes afresh.
 set slew_margin 10
-# The SRAM views have no hold figures, while the macros need 50 ps. The 8 ps of
-# the SDC are added, because a pin's own uncertainty replaces the clock's.
-set macro_hold_uncertainty 58
 set hold_margin 10
 # The routed ECO repairs hold to a smaller margin, since its parasitics are
 # extracted.

@@ -107,20 +107,13 @@ proc write_summary {file pairs} {
 }
 
 # Read the constraints of the built tree
-# Macro clock pins take the SRAM hold margin as their own hold uncertainty.
+# The SRAM views hold the macros' 50 ps of hold as library checks, so the macro
+# clock pins keep the clock's own uncertainty. A further 58 ps on those pins
+# counted the SRAM hold twice and more than doubled the bank input hold cells.
 proc read_tree_constraints {} {
-  global macro_hold_uncertainty
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   free_scan_enable
-  set macro_pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
-      lappend macro_pins $pin
-    }
-  }
-  set_clock_uncertainty -hold $macro_hold_uncertainty $macro_pins
-  return [llength $macro_pins]
 }
 
 # Print setup and hold at both corners

@@ -163,6 +163,7 @@ set skew_limit 60.0
 set insertion_limit 380.0
 set rows {}
 set misses {}
+set clocked [dict create]
 foreach clock $clock_ports {
   set clock_object [get_clocks -quiet $clock]
   if {[llength $clock_object] == 0} {
@@ -178,6 +179,7 @@ foreach clock $clock_ports {
     set inst [$pin instance]
     if {![get_property $inst is_clock_gate] && ![get_property $inst is_memory] && ![get_property $inst is_macro]} {
       lappend registers $pin
+      dict set clocked [get_full_name $pin] 1
     }
   }
 
@@ -237,6 +239,23 @@ foreach clock $clock_ports {
       [expr {$early_min - $source_early}] $insertion $skew $result $earliest $latest]
   }
 }
+
+# Check that every register is a sink of some clock
+# A register that no clock reaches would drop out of the skew silently.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [$pin instance]
+  if {[get_property $inst is_clock_gate] || [get_property $inst is_memory] || [get_property $inst is_macro]} {
+    continue
+  }
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] registers are reached by none of $clock_ports, first [lindex $unclocked 0]"
+}
+puts "clock report: all [dict size $clocked] register sinks belong to a clock"
 
 # Write the report
 set channel [open $report_file w]
