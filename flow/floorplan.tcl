@@ -151,6 +151,15 @@ if {$core_height < $height_min} {
   set core_height $height_min
   set core_width [snap_x [expr {max($row_width, $core_area / $core_height, $core_height / $aspect_limit)}] ceil]
 }
+
+# Keep the frozen outline
+# After RTL freeze the core keeps its size whatever the cell area, so utilization
+# moves instead of the die.
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  puts [format "Core frozen at %.3f x %.3f um, %.2f%% utilization at the cell estimate" \
+    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
+}
 puts [format "Core %.3f x %.3f um, aspect %.3f, estimated taps %.1f um2" \
   $core_width $core_height [expr {$core_height / $core_width}] $tap_area]
 

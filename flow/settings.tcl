@@ -60,6 +60,8 @@ set dont_use_cells {
 
 # Floorplan
 set target_utilization 0.66
+# Core outline frozen at RTL freeze, from 66% utilization of the frozen RTL
+set frozen_core {225.180 293.760}
 set aspect_preferred 1.25
 set aspect_limit 1.4
 set die_margin 2.16
