@@ -217,7 +217,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stage_times.txt
 
 # Own checks
-.PHONY: check-xprop check-scan check-slvt
+.PHONY: check-xprop check-scan check-slvt check-counters
 check-xprop: $(NETLIST)
 	scripts/check_xprop.sh
 	scripts/check_xprop.sh --netlist $(NETLIST)
@@ -229,6 +229,14 @@ check-scan:
 
 check-slvt: $(NETLIST)
 	tclsh scripts/slvt_share.tcl $(NETLIST)
+
+# Saturation and clear of the event counters, proved by induction
+# No bench reaches the top of a 32-bit counter, so the rule is proved instead.
+check-counters:
+	@mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/counters_formal tb/counters_formal.sby > $(BUILD)/counters_formal.log 2>&1 \
+	  || { tail -5 $(BUILD)/counters_formal.log; exit 1; }
+	@grep 'DONE' $(BUILD)/counters_formal.log
 
 # Equivalence of the synthesized and final netlists with the RTL
 # As with check-scan there is no prerequisite, so a missing netlist fails.
@@ -320,7 +328,7 @@ signoff: $(LAYOUT_DIR)/6_final.gds
 	signoff run signoff/ul_cwm.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
-OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan eqcheck clock-report gray-report
+OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan check-counters eqcheck clock-report gray-report worst-paths
 
 .PHONY: own-checks
 own-checks:

@@ -113,7 +113,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets+late+errors+fragments",
-      "+test=pool+small+headers",
+      "+test=pool+small+headers+reopen",
       "+test=backpressure+wrap+registers+statistics",
       "+test=linerate_one+linerate_shared+linerate_distinct+linerate_dense"
     ]

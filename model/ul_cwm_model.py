@@ -782,9 +782,9 @@ class UlCwmModel:
         ctx.joined |= 1 << port
         if ctx.correction:
             ctx.expected |= 1 << port
-        if ctx.index not in context_list:
+        if id(ctx) not in context_list:
             ctx.outstanding[port] = ctx.outstanding.get(port, 0) + 1
-            context_list[ctx.index] = [ctx, 0, 0]
+            context_list[id(ctx)] = [ctx, 0, 0]
         ctx.lo = section.start_prb if ctx.lo is None else min(ctx.lo, section.start_prb)
         ctx.hi = section.start_prb + section.span - 1 if ctx.hi is None else \
             max(ctx.hi, section.start_prb + section.span - 1)
@@ -800,7 +800,7 @@ class UlCwmModel:
             if cut is not None and prb_end > cut - 60.0:
                 if prb_end <= cut:
                     ctx.partial[prb] = (port, values, clamped)
-                    context_list.setdefault(ctx.index, [ctx, 0, 0])[2] += 1
+                    context_list.setdefault(id(ctx), [ctx, 0, 0])[2] += 1
                     self.count_range(f"PORT{port}_PRBS_COMBINED", 0, 1)
                 continue
             if clamped:
@@ -808,13 +808,13 @@ class UlCwmModel:
             slot = ctx.slots.setdefault(prb, [[0] * 24, 0])
             if slot[1] >> port & 1:
                 self.count("DUPLICATE")
-                context_list.setdefault(ctx.index, [ctx, 0, 0])[1] += 1
+                context_list.setdefault(id(ctx), [ctx, 0, 0])[1] += 1
                 self.count(f"PORT{port}_PRBS_COMBINED")
                 continue
             slot[0] = [a + b for a, b in zip(slot[0], values)]
             slot[1] |= 1 << port
             added += 1
-        entry = context_list.setdefault(ctx.index, [ctx, 0, 0])
+        entry = context_list.setdefault(id(ctx), [ctx, 0, 0])
         entry[1] += added
         self.count(f"PORT{port}_PRBS_COMBINED", added)
 
@@ -947,8 +947,8 @@ class UlCwmModel:
         self.commit(when, port, context_list, False)
 
     def commit(self, when, port, context_list, good):
-        for index, (ctx, prbs, _) in context_list.items():
-            if self.contexts[index] is not ctx:
+        for ctx, prbs, _ in context_list.values():
+            if self.contexts[ctx.index] is not ctx:
                 self.count("STALE_COMMITS")
                 continue
             if ctx.state != "open":

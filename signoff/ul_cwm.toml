@@ -193,6 +193,12 @@ command = "python3 flow/views_check.py --netlist build/layout/views/ul_cwm.v --l
 says = "LEF has no pin odu_valid"
 needs = ["build/layout/views/ul_cwm.v", "build/layout/views/ul_cwm.lef", "build/layout/views/ul_cwm_ss.lib", "build/layout/views/ul_cwm_ff.lib", "build/layout/views/ul_cwm_func.sdc", "build/layout/views/ul_cwm_shift.sdc"]
 
+[[fault]]
+name = "counter_wraps"
+patch = "tests/faults/counter_wraps.patch"
+command = "make --no-print-directory check-counters"
+says = "DONE (FAIL"
+
 # Hand-off views
 # make views writes them from the routed database, and make update-views copies
 # the abstract and the two timing models into views/.
