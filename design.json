@@ -115,7 +115,8 @@
       "+test=resets+late+errors+fragments",
       "+test=pool+small+headers+reopen",
       "+test=backpressure+wrap+registers+statistics",
-      "+test=linerate_one+linerate_shared+linerate_distinct+linerate_dense"
+      "+test=linerate_one+linerate_shared+linerate_distinct+linerate_dense",
+      "+test=buffer_fill +period_ns=1.418"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1021,6 +1021,23 @@ def case_linerate_dense():
                           deadline_base=5600, stagger_rx=3)
 
 
+def case_buffer_fill():
+    # Run this case with the core clock at twice its period (+period_ns=1.418). Port 2's
+    # reader then falls behind the link, and its buffer peaks at 60 of its 64 words, so a
+    # write side that misjudges the read pointer near full cuts the frame.
+    case = Case("buffer_fill", seed=18, ppm=(-100, -100, -100, -100))
+    streams = {0x32: (0x4, 5, 64)}
+    case.setup(streams, deadline_base=6000)
+
+    # Send 32 five-PRB sections in one frame, of which the table takes the first 12
+    sections = [case.section(index, 0, 5) for index in range(32)]
+    frame = case.ru_frame(sections, eaxc=0x0132, vlan=True)
+    finish_ns = case.send_at_line_rate(2, [frame], TRAFFIC_START_NS)
+    case.read_all(finish_ns + 2500.0, streams=sorted(streams))
+    case.end(finish_ns + 4000.0)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1039,6 +1056,7 @@ CASES = {
     "linerate_shared": case_linerate_shared,
     "linerate_distinct": case_linerate_distinct,
     "linerate_dense": case_linerate_dense,
+    "buffer_fill": case_buffer_fill,
 }
 
 
