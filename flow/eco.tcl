@@ -6,10 +6,15 @@ set stage_corners 1
 source $flow_dir/open.tcl
 source $flow_dir/stage_report.tcl
 set block [ord::get_db_block]
-read_tree_constraints
+
+# Read the routes before the constraints
+# The port delays refer to the register nearest the mean clock arrival, which
+# the constraints pick when they are read. Picked before the extracted routes
+# were read, it differed from sign-off's, and an rx input missed hold there.
 foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/5_route.spef
 }
+read_tree_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

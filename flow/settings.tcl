@@ -199,8 +199,8 @@ set trunk_spacing_factor 2
 set slew_margin 10
 set hold_margin 10
 # The routed ECO repairs hold to a smaller margin, since its parasitics are
-# extracted.
-set eco_hold_margin 3
+# extracted, but keeps 6 ps because sign-off extracts the routes afresh.
+set eco_hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Global routing
