@@ -506,9 +506,9 @@ Case                   Hub (core cycles a header)  Each port
 ``linerate_dense``     6.96                        27.8
 =====================  ==========================  =================
 
-The fullest elastic buffer held 6 of its 64 words (``linerate_distinct``) and
-1 word in the other cases, against 63 words and lost frames before the
-change (run 07).
+A probe of the buffer fill, added to a copy of the bench for run 07, saw at
+most 6 of the 64 words in use (``linerate_distinct``) and 1 word in the other
+cases, against 63 words and lost frames before the change.
 
 Combiner
 --------
@@ -670,7 +670,13 @@ core   225.18 x 293.76      66,149
 =====  ===================  ==========
 
 A change to the RTL after the freeze needs a reason from a report, a review
-or a failing test, written in its commit.
+or a failing test, written in its commit. The RTL was changed twice after
+the first freeze: commit f50007c removed register bits that nothing reads
+and reads past the end of three-entry arrays, and commit b9e5f42 pipelined
+the header path, because the line-rate cases lost frames (run 07). The RTL
+is frozen again at commit b9e5f42 with the same outline. At that outline
+its 125,096 cells give 68.34% utilization at the start of placement, against
+the 66% target, which is listed as open.
 
 Clock trees
 ~~~~~~~~~~~
