@@ -232,6 +232,17 @@ released is never taken. A late header whose closed
 context was taken so is classified as if no context had the key. A correction
 context is free at once after its release.
 
+Contexts are released one at a time, the ready context with the lowest entry
+first, so the order of the packets of contexts that are ready together is
+free. A released context becomes closed (or free, for a correction context)
+only when its release has been issued, which with ``odu_ready`` high takes
+about 20 core cycles plus 1.75 cycles a PRB for it and for each context
+released ahead of it (18 cycles for a one-PRB context, 34 for a 16-PRB one).
+Until then its entry is neither free nor closed, so a header that needs a new
+context while every entry is open or being released may be admitted or
+dropped (``DROP_TABLE``). Verification must keep new contexts out of that
+window.
+
 Egress packets
 --------------
 

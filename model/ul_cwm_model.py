@@ -21,6 +21,12 @@ SWEEP_MAX_NS = 320 * CORE_PERIOD_NS + 6 * RX_PERIOD_NS
 # A release returns its chunks one a cycle after the frame status that completed it, so a
 # reservation that this window separates from the release could see the chunks or not
 RETURN_SETTLE_NS = 400.0
+# Released contexts close one at a time, each about 20 core cycles plus the egress time of its
+# PRBs (1.75 cycles each) after the one before, and a header's decide may come this much before
+# its modelled time. Until then the entry is neither free nor closed.
+RELEASE_CONTEXT_CYCLES = 20
+RELEASE_PRB_CYCLES = 1.75
+TABLE_SETTLE_MARGIN_NS = 40.0
 
 TYPE_SECTION = 0x01
 TYPE_CORRECTION = 0x02
@@ -430,6 +436,9 @@ class UlCwmModel:
         self.contexts = [None] * self.ctx_entries
         self.free_chunks = CHUNKS
         self.returns = []
+        self.release_end_ns = 0.0
+        self.release_burst = []
+        self.freed_by_release = {}
         self.hist = [[0] * 64 for _ in range(PORTS)]
         self.hist_maybe = [[0] * 64 for _ in range(PORTS)]
         self.hist_total = [0] * PORTS
@@ -902,10 +911,31 @@ class UlCwmModel:
         stream.in_use += len(groups)
         return ctx
 
-    def open_context(self, key, stream, section, when, correction, deadline, expected, closed=None):
-        free = [i for i, c in enumerate(self.contexts) if c is None]
+    def unsettled(self, index, when):
+        """An entry that a release may not have closed or freed yet at this header's decide."""
+        ctx = self.contexts[index]
+        if ctx is None:
+            ctx = self.freed_by_release.get(index)
+        elif ctx.state != "closed":
+            return False
+        if ctx is None or getattr(ctx, "closed_by", None) is None:
+            return False
+        return when + TABLE_SETTLE_MARGIN_NS >= ctx.released_ns and when - TABLE_SETTLE_MARGIN_NS < ctx.closed_by
+
+    def take_entry(self, when, settled_only):
+        usable = range(self.ctx_entries)
+        if settled_only:
+            usable = [i for i in usable if not self.unsettled(i, when)]
+        free = [i for i in usable if self.contexts[i] is None]
         if not free:
-            free = [i for i, c in enumerate(self.contexts) if c.state == "closed"]
+            free = [i for i in usable if self.contexts[i].state == "closed"]
+        return free[0] if free else None
+
+    def open_context(self, key, stream, section, when, correction, deadline, expected, closed=None):
+        entry = self.take_entry(when, False)
+        if entry != self.take_entry(when, True):
+            raise RaceError(f"new context at {when:.1f} ns meets the release of a table entry")
+        free = [] if entry is None else [entry]
         if not free:
             return "DROP_TABLE"
         groups = self.groups_needed({}, section)
@@ -1011,12 +1041,21 @@ class UlCwmModel:
             self.count("ERRORED_SENT")
         if flags & FLAG_INCOMPLETE:
             self.count("INCOMPLETE_SENT")
+        if when > self.release_end_ns:
+            self.release_burst = []
+        self.release_end_ns = max(when, self.release_end_ns) + CORE_PERIOD_NS * (
+            RELEASE_CONTEXT_CYCLES + RELEASE_PRB_CYCLES * count)
+        self.release_burst.append(ctx)
+        for queued in self.release_burst:
+            queued.closed_by = self.release_end_ns
+        ctx.released_ns = when
         self.free_chunks += len(ctx.chunks)
         self.streams[ctx.stream].in_use -= len(ctx.chunks)
         self.returns.append((when, ctx.stream, len(ctx.chunks)))
         ctx.chunks_released = True
         if ctx.correction or not self.time_valid:
             self.contexts[ctx.index] = None
+            self.freed_by_release[ctx.index] = ctx
         else:
             ctx.state = "closed"
         self.trace.append((when, "release " + packet.note))
