@@ -332,6 +332,16 @@ parked. The change was reviewed in the same way before its RTL.
      - The specification quotes 3.80 and 15.20 core cycles a header with
        frame overhead (3.61 and 14.44 within a frame).
      - ``linerate`` runs
+   * - H16
+     - low
+     - Found by a probe after the change: with every entry open, a header that
+       needs a new context meets the serial release of ready contexts, and is
+       admitted or dropped depending on the cycle, while the reference model
+       closed all released contexts at once.
+     - The interface states the release order and the window in which a new
+       context may be admitted or dropped; the model refuses to generate a
+       case whose outcome depends on it. The RTL did not change.
+     - ``small`` (the table runs full with frames spaced past the window)
 
 Findings of the layout runs
 ---------------------------
