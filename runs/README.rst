@@ -13,6 +13,8 @@ Run    Stage reached  Commit                  WNS ps    TNS ns       Hold ps  Ov
 04     placement      f6af889                 -2.8      -0.003       n/a      0 (est)   n/a    43,401
 05     sign-off       357eea8 flow, a2c9b49   +14.6     0            -1.6     0         0      not taken
 06     sign-off       2ea3d46                 +15.5     0            +0.6     0         0      44,989
+07     synthesis      566118d..b9e5f42        -139 est  n/a          n/a      n/a       n/a    42,325
+08     sign-off       f877231                 +3.2      0            +4.0     40 (grt)  0      46,320
 =====  =============  ======================  ========  ===========  =======  ========  =====  ==========
 
 Run 01 is at 48 contexts, run 02 at 12. Area counts standard cells and the
