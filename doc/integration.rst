@@ -351,28 +351,25 @@ you must cover these at the top:
 Known limits and open items
 ---------------------------
 
-- The SS timing model gives ``core_clk`` a minimum period of 713.94 ps,
-  above the 709 ps clock. A timing session of the routed layout with the
-  functional constraints finds -4.94 ps of setup at one end point of the
-  nominal-time pipeline (``u_hub.u_match.u_time_calc``), while the sign-off
-  of run 06 gave +15.5 ps. The cause has not been found.
-- One port that sends one-PRB sections back to back can overflow its
-  elastic buffer, because each header waits for its window match. At the
-  densest bench traffic the hub decides a header every 6.87 core cycles,
-  while that traffic brings one every 6.8. The header path of the hub and
-  the port readers is being changed to take one-PRB sections at line rate.
-  The behaviour at the ports, as the interface of ul_cwm gives it, does not
-  change, and neither do the pins. The figures on this page will be renewed
-  by the run that closes the change.
-- The block is larger than planned (117,940 synthesized cells against
-  85,000, 133,410 instances after layout), at the smallest context count of
-  its range (12).
+The figures on this page are from run 06. The closing run of the present
+RTL (run 08, commit f877231) did not sign off, and its misses bear on
+integration:
+
+- Clock slew at TT reaches 82.5 ps at 211 rx_clk2 sinks (limit 60 ps), and
+  core_clk skew at SS is 63.7 ps (limit 60 ps). Insertion stays within
+  380 ps on every clock (core_clk 328.9 ps at SS).
+- The SS timing model gives ``core_clk`` a minimum period above the 709 ps
+  clock (setup -7.6 ps in the model's own session against +3.2 ps in the
+  sign-off of run 08), so read its internal periods as an estimate.
+- Utilization at the frozen outline is 68.34%; the outline and the pins
+  did not move.
+- A parked PRB is written back later than 7 core cycles after it leaves its
+  elastic buffer, and headers that each open a new context on every port
+  are decided below line rate. The behaviour at the ports is as the
+  interface of ul_cwm gives it.
 - The SRAM views are typical only (see Hand-off views).
-- Eight mutants survive the testbench, although the share that it catches
-  passes the sign-off's bars. The equivalence check can end with no answer
-  rather than a difference on a fault deep in the data path.
-- 124 register bits that nothing reads remain in the netlist, because
-  synthesis keeps every register under its own name.
+
+The README's Status lists every open item.
 
 Figures
 -------
