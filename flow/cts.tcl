@@ -115,6 +115,83 @@ foreach entry $macro_clock_pins {
 # Shift links between flops on different leaves took most of the scan hold cells.
 source $flow_dir/scan_reorder.tcl
 
+# Put the tree's buffers into the regions of their sinks
+# The placer keeps every cell that is not a member out of a region, and the port
+# sites are regions. The leaf buffers of the port sites' registers were pushed to
+# the sites' edges, up to 72 um from their sinks, which gave 82 ps of clock slew
+# on rx_clk2 and 64 ps of core_clk skew (run 08). Each leaf buffer goes to the
+# centre of its sinks and joins the region that holds most of them; a buffer
+# higher up joins a region when all that it drives is in it. The SRAM clock
+# buffers stay at their pins.
+proc sink_region {net} {
+  set count 0
+  set votes [dict create]
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return {}
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+    incr count
+    set group [$inst getGroup]
+    dict incr votes [expr {$group eq "NULL" ? "" : [$group getName]}]
+  }
+  if {$count == 0} {
+    return {}
+  }
+  set best ""
+  set best_votes 0
+  dict for {name number} $votes {
+    if {$number > $best_votes} {
+      set best $name
+      set best_votes $number
+    }
+  }
+  return [list $best $best_votes $count [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+set region_moves 0
+set region_joins 0
+foreach port $clock_ports {
+  lassign [tree_nets $port] leaves trunk
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [sink_region $net] name votes count x y
+    if {$count eq "" || $count == 0} {
+      continue
+    }
+    $inst setLocation $x $y
+    incr region_moves
+    if {$name ne "" && 2 * $votes > $count} {
+      [$block findGroup $name] addInst $inst
+      incr region_joins
+    }
+  }
+  foreach net [lreverse $trunk] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [sink_region $net] name votes count x y
+    if {$name ne "" && $votes == $count} {
+      [$block findGroup $name] addInst $inst
+      incr region_joins
+    }
+  }
+}
+puts "Leaf buffers moved to their sinks: $region_moves; tree buffers in regions: $region_joins"
+
 # Spread the tree's buffers
 # The builder leaves the leaf buffers of a branch beside the buffer that drives
 # them, and up to twenty of them stood in a few square microns at the bank
