@@ -49,10 +49,17 @@ foreach tag {L R SL} {
 }
 
 # Barred cells
-# DFFHQx4 has no scan twin, and the larger DFFHQN sizes are barred so that the scan
-# swap to SDFHx1 changes area by a known amount. SDFH cells come only from the swap.
+# The small-drive cells (xp33, xp5, xp67) may be used: with them barred, as the
+# platform's own flow bars them, each register's inverter and enable gate were
+# mapped to larger non-inverting cells, and the pipelined header path brought
+# utilization to 68.34% at the frozen outline (run 08). With them, synthesis
+# maps 2,064 um2 less and placement starts at 65.22%. The HB delay cells stay
+# barred, since setup repair takes them as small buffers; hold repair alone
+# takes them. DFFHQx4 has no scan twin, and the larger DFFHQN sizes are barred
+# so that the scan swap to SDFHx1 changes area by a known amount. SDFH cells
+# come only from the swap.
 set dont_use_cells {
-  *x1p*_ASAP7* *xp*_ASAP7*
+  *x1p*_ASAP7* HB*_ASAP7*
   DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFHQNx2_ASAP7* DFFHQNx3_ASAP7*
   SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
