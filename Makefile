@@ -89,7 +89,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
 	@cat $(LAYOUT_DIR)/1_floorplan.rpt
 
 # Global placement and scan stitching
-$(LAYOUT_DIR)/2_place_global.sha: $(LAYOUT_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) flow/place_global.tcl flow/scan_stitch.tcl FORCE
+$(LAYOUT_DIR)/2_place_global.sha: $(LAYOUT_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) flow/place_global.tcl flow/scan_stitch.tcl flow/tod_fanout.tcl FORCE
 	$(update_stamp)
 
 $(LAYOUT_DIR)/2_place_global.odb: $(LAYOUT_DIR)/2_place_global.sha

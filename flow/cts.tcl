@@ -190,6 +190,27 @@ foreach port $clock_ports {
     }
   }
 }
+# An SRAM clock buffer stands at its pin, and joins the region that holds the
+# pin: the elastic buffers' read clock buffers had been pushed out of their
+# port sites, and their pins saw 61 ps of slew at SS.
+foreach inst [$block getInsts] {
+  if {![string match clkmacro* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr region_joins
+        break
+      }
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      break
+    }
+  }
+}
 puts "Leaf buffers moved to their sinks: $region_moves; tree buffers in regions: $region_joins"
 
 # Spread the tree's buffers

@@ -44,6 +44,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers kept: $port_buffers"
 
+# Fan the ToD Gray bits out, one buffer a receiving flop
+source $flow_dir/tod_fanout.tcl
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 if {$max_fanout > 0} {

@@ -195,6 +195,11 @@ set tree_buffer_padding 12
 # Cells of the ToD fan-out from the capture register to the five synchronizers
 set tod_capture_flops {u_tod_capture.gray_out\[*}
 set tod_fanout_buffer BUFx8_ASAP7_75t_SL
+# The first synchronizer flops of the five domains that the ToD bus reaches, and
+# how far outside the capture region their fan-out buffers stand (um)
+set tod_receiver_flops {u_tod_sync_core.u_gray_sync.stage1\\[* g_port\\[*\\].u_tod_sync.u_gray_sync.stage1\\[*}
+set tod_receiver_count 80
+set tod_fanout_offset 0.5
 set tod_fanout_inverter INVx4_ASAP7_75t_SL
 set trunk_rule clock_trunk
 set trunk_width_factor 2
