@@ -138,7 +138,7 @@ needs = ["build/layout/6_final.v", "build/layout/6_final.spef"]
 
 [[fault]]
 name = "weak_tod_repeater"
-build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v repeater 'u_tod_capture.gray_out[3]' 'u_tod_sync_core.u_gray_sync.stage1[3]' INVxp33_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL"
+build = "tclsh tests/faults/edit_netlist.tcl build/layout/6_final.v repeater 'u_tod_capture.gray_out[3]' 'u_tod_sync_core.u_gray_sync.stage1[3]' INVxp33_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
 command = "make --no-print-directory gray-report"
 says = "miss: tod slow spread"
 needs = ["build/layout/6_final.v", "build/layout/6_final.spef"]
