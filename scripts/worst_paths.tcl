@@ -112,16 +112,25 @@ proc is_hold_cell {inst} {
   return 0
 }
 
+# Name the clock at one end of a path, or - where there is none
+# A reset port that the shift mode holds has no launching clock, and the
+# timer then gives a null object rather than an empty name.
+proc path_clock {path_end property} {
+  set clock [get_property $path_end $property]
+  if {$clock eq "" || $clock eq "NULL"} {
+    return "-"
+  }
+  return [get_full_name $clock]
+}
+
 # Name the cause of a path from its ends
 # The first rule that matches wins, so a scan input port into a scan pin counts as
 # scan shift.
 proc path_cause {path_end} {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
-  set start_clock [get_property $path_end startpoint_clock]
-  set end_clock [get_property $path_end endpoint_clock]
-  set start_clock [expr {$start_clock eq "" ? "-" : [get_full_name $start_clock]}]
-  set end_clock [expr {$end_clock eq "" ? "-" : [get_full_name $end_clock]}]
+  set start_clock [path_clock $path_end startpoint_clock]
+  set end_clock [path_clock $path_end endpoint_clock]
   set role [$path_end check_role]
   set start_is_port [expr {[llength [get_ports -quiet [get_full_name $start]]] > 0}]
   set end_is_port [expr {[llength [get_ports -quiet [get_full_name $end]]] > 0}]
@@ -168,8 +177,8 @@ proc worst_paths {delay corner count} {
 
 # Describe one path
 proc path_row {path_end} {
-  set start_clock [get_property $path_end startpoint_clock]
-  set end_clock [get_property $path_end endpoint_clock]
+  set start_clock [path_clock $path_end startpoint_clock]
+  set end_clock [path_clock $path_end endpoint_clock]
   set hold_count 0
   set cells {}
   foreach point [get_property $path_end points] {
@@ -190,8 +199,8 @@ proc path_row {path_end} {
     slack [get_property $path_end slack] \
     start [get_full_name [get_property $path_end startpoint]] \
     end [get_full_name [get_property $path_end endpoint]] \
-    start_clock [expr {$start_clock eq "" ? "-" : [get_full_name $start_clock]}] \
-    end_clock [expr {$end_clock eq "" ? "-" : [get_full_name $end_clock]}] \
+    start_clock $start_clock \
+    end_clock $end_clock \
     cause [path_cause $path_end] \
     hold_cells $hold_count]
 }
