@@ -117,9 +117,11 @@ first estimate, 48 contexts (estimate only)    85,000
 ceiling, twice the first estimate              170,000
 =============================================  ===========
 
-The synthesized netlist of the pipelined header path has 125,096 cells (run
+The synthesized netlist of the pipelined header path had 125,096 cells (run
 07), on the corrected plan and within the ceiling, which the sign-off
-``size`` check holds.
+``size`` check holds. With the small-drive cells allowed in synthesis
+(Floorplan), many register inverters fold into the inverting gates that
+follow them, and the same RTL maps to 120,000 cells (run 09).
 
 Resets
 ------
@@ -675,8 +677,11 @@ the first freeze: commit f50007c removed register bits that nothing reads
 and reads past the end of three-entry arrays, and commit b9e5f42 pipelined
 the header path, because the line-rate cases lost frames (run 07). The RTL
 is frozen again at commit b9e5f42 with the same outline. At that outline
-its 125,096 cells give 68.34% utilization at the start of placement, against
-the 66% target, which is listed as open.
+its 125,096 cells gave 68.34% utilization at the start of placement (run
+08), against the 66% target. Synthesis now may use ASAP7's small-drive cells
+(xp33, xp5 and xp67 sizes), which the platform's own flow bars: the same RTL
+then maps to 120,000 cells and 18,508 um2 of cells after the scan swap, and
+placement starts at 65.22% (commit ccb154d, run 09).
 
 Clock trees
 ~~~~~~~~~~~
@@ -696,6 +701,12 @@ and extraction have the other 30 ps. The sink slew is held to 60 ps, and at
 that slew the builder clusters about 26 registers on each leaf buffer (988
 leaf buffers and six or seven levels for the 25,919 registers of
 ``core_clk``, two levels and 16 to 25 leaf buffers for each ``rx_clkN``).
+Each leaf buffer is then moved to the centre of its sinks and joins the
+placement region that holds most of them, and a buffer higher up joins a
+region that holds all it drives. Without this the placer kept the tree
+buffers out of the port sites, which are regions, and left leaf buffers up to
+72 um from their sinks at the sites' edges: 82.5 ps of rx_clk2 slew at TT and
+63.7 ps of core_clk skew at SS in run 08.
 Clock wires use M4 to M7. The trunk nets, which drive only other tree
 buffers, take a rule of twice the width and twice the spacing, and the leaf
 nets keep the default rule. Every tree buffer has 12 free sites on each side,
@@ -706,7 +717,9 @@ The SRAM clock pins are taken off their clocks before the tree is built,
 since the builder would otherwise give them a tree of their own that arrives
 well ahead of the registers. Each of the 19 pins is then hung back through a
 ``BUFx8_ASAP7_75t_SL`` of its own, placed at the pin and fed from the net
-that drives the nearest leaf buffer, one level above the leaves. The SRAM
+that drives the nearest leaf buffer, one level above the leaves; a buffer
+whose pin lies in a port site joins that site's region, since pushed out of
+it the elastic buffers' read clock pins saw 61 ps of slew. The SRAM
 clock pins of ``core_clk`` then arrive between 272 and 303 ps at SS, among
 the latest sinks of the tree rather than ahead of the registers. The 50 ps of hold that the SRAM inputs need is
 checked from their Liberty views.
@@ -717,7 +730,14 @@ layouts buffered each bit with small cells of its own choice, and the bits'
 delays spread over 180 ps at SS. Every buffer and inverter between the
 capture register and the synchronizers is therefore set to one strong size
 (``BUFx8_ASAP7_75t_SL`` and ``INVx4_ASAP7_75t_SL``, 29 cells), which brought
-the spread to 100.2 ps against 150 ps (run 06).
+the spread to 100.2 ps against 150 ps (run 06). The spread grew again with
+later layouts (132.5 ps in run 08, 211.7 ps on the first layout with the
+small-drive cells), because each bit's net was still buffered in its own way.
+Since run 09 each of the 80 receiving flops gets a ``BUFx8_ASAP7_75t_SL`` of
+its own, placed before repair just outside the capture register's region on
+the side that faces the flop, on a net that no repair changes, so that every
+path is the capture flop, one buffer, one wire of about 60 um and the
+synchronizer's input gate.
 
 The clock tree report of the run 06 flow gives these figures, against
 380 ps of insertion and 60 ps of skew:
