@@ -15,7 +15,12 @@ Run    Stage reached  Commit                  WNS ps    TNS ns       Hold ps  Ov
 06     sign-off       2ea3d46                 +15.5     0            +0.6     0         0      44,989
 07     synthesis      566118d..b9e5f42        -139 est  n/a          n/a      n/a       n/a    42,325
 08     sign-off       f877231                 +3.2      0            +4.0     40 (grt)  0      46,320
+09     routing        170e06f..3af3119        +8.4      0            +6.7     25 (grt)  0 (rt)  44,346
+10     sign-off       90f6372                 +17.3     0            +1.3     25 (grt)  0      44,346
 =====  =============  ======================  ========  ===========  =======  ========  =====  ==========
 
-Run 01 is at 48 contexts, run 02 at 12. Area counts standard cells and the
+Run 01 is at 48 contexts, run 02 at 12. Run 09's figures are the flow's
+own, after the routed ECO, of its last trial (0 (rt): no router violation);
+run 10's slack is the sign-off's, and its global route overflow that of
+the flow's global routing, which detailed routing cleared. Area counts standard cells and the
 15 macros (24,344 um2 of them).
