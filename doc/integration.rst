@@ -11,9 +11,10 @@ page gives what you need to place, connect, time and power it. What the
 block does at its ports is given in the interface of ul_cwm, and how it is
 built in the specification of ul_cwm.
 
-Figures on this page belong to run 06, the last full sign-off, and to a
-rebuild of its RTL and flow. They are kept in the tables of the last
-section, so that a later run can renew them in one place.
+Figures on this page belong to run 10, the closing sign-off of commit
+90f6372, and to the project's own reports on its layout. They are kept in
+the tables of the last section, so that a later run can renew them in one
+place.
 
 Placing the block
 -----------------
@@ -256,11 +257,12 @@ so the first two VSS columns are 37.8 um apart.
 
 The grid inside the block (specification of ul_cwm, Floorplan, Power grid)
 carries the current from these straps to the cells. The static drop of the
-block, 2.72% on VDD and 2.69% on VSS against a limit of 3% per rail, rests
+block, 2.85% on VDD and 2.46% on VSS against a limit of 3% per rail (run
+10), rests
 on the power of the bench's sustained line-rate workload, with the SRAMs at
 6 mW for each 256x256 bank and 2 mW for each other SRAM. Note that the drops
 of the block and of your grid add. With bumps placed as above, directly on
-the block's straps, the block leaves 0.28% of a 3% chip limit for the path
+the block's straps, the block leaves 0.15% of a 3% chip limit for the path
 from the bumps to its pins. If your bumps or straps feed the block in another
 pattern, the block's drop must be computed again with your feed.
 
@@ -270,15 +272,16 @@ Scan
 The block has ten scan chains, one group per clock domain, so no chain
 crosses a clock and no lockup latch is needed. Every scan flop is an
 ``SDFHx1`` cell, whose only output is QN, so each flop passes its bit on
-inverted. A chain of odd length, as every chain of the rebuild is,
-delivers its bits inverted at ``scan_out``. The synchronizer and reset synchronizer flops
-(336 of them) are on no chain. Each ``scan_out`` is ANDed with ``scan_en``
+inverted. A chain of odd length delivers its bits inverted at
+``scan_out``, and one of even length as they were shifted in: in run 10
+chain 4 is even and every other chain is odd. The synchronizer and reset
+synchronizer flops (336 of them) are on no chain. Each ``scan_out`` is ANDed with ``scan_en``
 inside the block, so it is 0 in functional mode.
 
 =====  ==========  =========================  ===============================
-Chain  Clock       Pins                       Flops (rebuild)
+Chain  Clock       Pins                       Flops (run 10)
 =====  ==========  =========================  ===============================
-0-4    core_clk    north, centre group        5,163 each for 0-3, 5,159 for 4
+0-4    core_clk    north, centre group        5,661 each for 0-3, 5,660 for 4
 5-8    rx_clk0-3   south, at port N's site    503 each
 9      tod_clk     east                       21
 =====  ==========  =========================  ===============================
@@ -289,7 +292,7 @@ phase, because the shift constraints time ``scan_in``, ``scan_out`` and
 ``scan_en`` with 2.0 ns of input and output delay against those clocks. In
 functional mode tie ``scan_en`` to 0.
 
-``scan_en`` has a buffer tree to the 27,844 scan flops and the 14 clock
+``scan_en`` has a buffer tree to the 30,337 scan flops and the 14 clock
 gates. Both modes hold it constant, so the sign-off does not time its
 changes. A query of the routed layout with that constant removed gives at
 most 2.1 ns from the ``scan_en`` pin to the last scan enable pin at SS (see
@@ -351,64 +354,55 @@ you must cover these at the top:
 Known limits and open items
 ---------------------------
 
-The figures on this page are from run 06. The closing run of the present
-RTL (run 08, commit f877231) did not sign off, and its misses bear on
-integration:
-
-- Clock slew at TT reaches 82.5 ps at 211 rx_clk2 sinks (limit 60 ps), and
-  core_clk skew at SS is 63.7 ps (limit 60 ps). Insertion stays within
-  380 ps on every clock (core_clk 328.9 ps at SS).
-- The SS timing model gives ``core_clk`` a minimum period above the 709 ps
-  clock (setup -7.6 ps in the model's own session against +3.2 ps in the
-  sign-off of run 08), so read its internal periods as an estimate.
-- Utilization at the frozen outline is 68.34%; the outline and the pins
-  did not move.
+- The SRAM views are typical only (see Hand-off views), so every path through
+  an SRAM, and every figure that rests on one, is an estimate at both corners.
 - A parked PRB is written back later than 7 core cycles after it leaves its
   elastic buffer, and headers that each open a new context on every port
   are decided below line rate. The behaviour at the ports is as the
   interface of ul_cwm gives it.
-- The SRAM views are typical only (see Hand-off views).
+- Hold at FF has +1.3 ps of slack in the sign-off, and the ToD spread is
+  125.2 ps against 150 ps: small margins for a change of the block's
+  surroundings that the block's own timing does not see.
 
 The README's Status lists every open item.
 
 Figures
 -------
 
-The sign-off figures are run 06's (commit 2ea3d46). The other tables were
-read from a rebuild of the same RTL and flow, called the rebuild below. Its
-clock tree and Gray bus reports repeat every figure that run 06 recorded of
-them (the ``core_clk`` insertion and skew, the worst Gray bus delay and the
-ToD spread) to the last digit. Figures marked as queries come from timing
-sessions of the rebuild outside the block's reports.
+The sign-off figures, the clock tree and Gray bus tables are run 10's
+(commit 90f6372): the sign-off command's report and the project's clock tree
+and Gray bus reports on that run's routed layout. Figures marked as queries
+come from timing sessions of run 06's rebuild, outside the block's reports,
+and were not taken again.
 
-Sign-off of run 06:
+Sign-off of run 10:
 
 ======================================  ==============================================
-Figure                                  Run 06
+Figure                                  Run 10
 ======================================  ==============================================
 Outline (die), core                     229.50 x 298.08 um, 225.18 x 293.76 um
-Setup and hold slack, all modes         +15.5 ps (functional, SS), +0.6 ps (FF)
-Workload power, at 0.7 V                186.8 mW
-Static drop                             2.72% VDD (19.0 mV), 2.69% VSS
+Setup and hold slack, all modes         +17.3 ps (functional, SS), +1.3 ps (FF)
+Workload power, at 0.7 V                191.5 mW
+Static drop                             2.85% VDD (19.9 mV), 2.46% VSS
 Throughput of the sustained workload    446.27 M PRB/s
 ======================================  ==============================================
 
-Clock trees, from the clock tree report of the rebuild at SS and FF with
+Clock trees, from the clock tree report of run 10 at SS and FF with
 extracted parasitics:
 
 =========  ===============  ===============  ============  ============
 Clock      Insertion SS ps  Insertion FF ps  Skew SS ps    Skew FF ps
 =========  ===============  ===============  ============  ============
-core_clk   302.5            210.7            42.7          39.2
-rx_clk0    113.5            74.0             11.6          7.5
-rx_clk1    124.3            83.9             17.3          17.2
-rx_clk2    121.1            83.9             26.1          24.4
-rx_clk3    115.6            77.9             19.1          15.6
-tod_clk    99.8             71.7             1.5           1.7
+core_clk   330.5            228.1            44.1          40.4
+rx_clk0    125.6            84.6             12.8          8.2
+rx_clk1    124.2            87.7             16.1          15.5
+rx_clk2    119.9            82.8             16.0          16.1
+rx_clk3    123.8            84.4             14.2          10.5
+tod_clk    108.4            70.3             1.6           1.8
 =========  ===============  ===============  ============  ============
 
 Clock pins, with ``BUFx4_ASAP7_75t_L`` driving each pin and the extracted
-load of the routed pin net (query):
+load of the routed pin net (query on run 06's rebuild):
 
 =========  ============  ============  ============
 Clock pin  Load fF       Slew SS ps    Slew FF ps
@@ -421,37 +415,39 @@ rx_clk3    10.2          41.4          21.6
 tod_clk    6.6           29.2          15.7
 =========  ============  ============  ============
 
-Gray buses, from the Gray bus report of the rebuild. Delay is that of the
+Gray buses, from the Gray bus report of run 10. Delay is that of the
 latest bit, and spread the difference between the bits of one bus:
 
 ======  ==========  ========  ============  ===========  ============
 Bus     Limit ps    Bits      Delay SS ps   Spread SS    Spread FF
 ======  ==========  ========  ============  ===========  ============
-wptr0   1000        7         176.6         40.5         17.7
-wptr1   1000        7         170.7         36.1         15.5
-wptr2   1000        7         170.4         39.7         17.1
-wptr3   1000        7         174.4         39.2         16.8
-rptr0   700         7         168.1         41.1         17.3
-rptr1   700         7         152.4         31.9         14.2
-rptr2   700         7         165.3         56.0         24.5
-rptr3   700         7         172.2         40.8         17.3
-tod     1000        80        257.2         100.2        56.0
+wptr0   1000        7         155.7         43.4         19.1
+wptr1   1000        7         172.2         59.1         24.6
+wptr2   1000        7         147.8         32.2         13.8
+wptr3   1000        7         199.2         83.9         34.3
+rptr0   700         7         160.7         48.2         20.8
+rptr1   700         7         179.0         63.0         25.8
+rptr2   700         7         141.0         28.0         14.8
+rptr3   700         7         139.3         27.5         13.7
+tod     1000        80        306.3         125.2        53.3
 ======  ==========  ========  ============  ===========  ============
 
-Timing models written by ``make views`` from the rebuild (``views/``),
-with the tree delays at zero input slew:
+Timing models written by ``make views`` from run 10's layout (``views/``,
+which the sign-off's ``rebuilt`` check compared), with the tree delays at
+zero input slew:
 
 ======  ============  ==================  ==================
 Corner  Clock         Minimum period ps   Tree delay ps
 ======  ============  ==================  ==================
-SS      core_clk      713.94              231.7-279.9
-SS      rx_clk0-3     1725.5-1740.6       64.7-94.8
-SS      tod_clk       689.5               75.0-79.1
-FF      core_clk      509.9               154.8-196.7
-FF      rx_clk0-3     917.7-925.5         45.3-71.0
-FF      tod_clk       392.6               57.7-61.3
+SS      core_clk      700.6               253.6-305.6
+SS      rx_clk0-3     1558.1-1835.9       70.5-93.9
+SS      tod_clk       810.4               66.9-70.7
+FF      core_clk      516.6               168.6-212.9
+FF      rx_clk0-3     786.0-952.2         51.0-73.6
+FF      tod_clk       445.7               51.2-54.4
 ======  ============  ==================  ==================
 
 From ``scan_en`` to the scan enable pins, with the shift constraints and
-``scan_en`` not held constant (query), the delay is at most 2.10 ns at SS
-and 1.01 ns at FF, which leaves at least 648 ps of slack at 200 MHz.
+``scan_en`` not held constant (query on run 06's rebuild), the delay is at
+most 2.10 ns at SS and 1.01 ns at FF, which leaves at least 648 ps of slack
+at 200 MHz.
