@@ -17,6 +17,7 @@ Run    Stage reached  Commit                  WNS ps    TNS ns       Hold ps  Ov
 08     sign-off       f877231                 +3.2      0            +4.0     40 (grt)  0      46,320
 09     routing        170e06f..3af3119        +8.4      0            +6.7     25 (grt)  0 (rt)  44,346
 10     sign-off       90f6372                 +17.3     0            +1.3     25 (grt)  0      44,346
+11     release        90f6372                 +17.3     0            +1.3     25 (grt)  0      44,346
 =====  =============  ======================  ========  ===========  =======  ========  =====  ==========
 
 Run 01 is at 48 contexts, run 02 at 12. Run 09's figures are the flow's
