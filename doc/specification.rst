@@ -51,7 +51,8 @@ Unit                Domain  Job
 ==================  ======  ===============================================
 ``rx_parser``       rx      frame parse, time stamp, packing into the buffer
 ``eb_write``        rx      write side of the elastic buffer
-``eb_read``         core    read side of the elastic buffer
+``eb_read``         core    read side of the elastic buffer: read port by
+                            address, Gray free pointer
 ``port_reader``     core    sections and PRBs out of the byte stream
 ``tod_capture``     tod     registers the Gray count
 ``tod_sync``        each    the count in a receiving domain
@@ -265,25 +266,57 @@ the next status. The drop counts stop at 255.
 Port reader
 -----------
 
-The port reader takes words from its buffer at up to one a cycle through an
-alignment window and walks the byte stream of each frame: the descriptor, the
-W units of sections, the status and the padding. For each section header it
-checks rb, symInc and the PRB range, and sends a request (``hdr_req_t``: key,
-start PRB, PRB count, arrival stamp) to the hub. It does not wait for the
-result. Up to two requested sections can be open, that is, not yet handed
-over to the combiner, and the reader walks on through the PRBs of a section
-whose result is still outstanding.
+The port reader reads its elastic buffer by address, through the buffer's one
+read port, and keeps three pointers into it:
 
-A PRB read while its section is the only open one, with its result in and
-nothing parked, goes straight to the PRB register. Any other PRB is parked,
-with its exponent and 216 mantissa bits, in one of two places, and leaves the
-parking in order once its section's result is in. Results return in request
-order. An admitted section's PRBs go to the combiner as ``prb_t``: the
-context, the slot, the exponent and the 216 mantissa bits, with ``last`` on
-the section's last PRB. A dropped section's PRBs are consumed and counted.
-Note that a parked PRB reaches E1 only after its result, so the count of the
-read-add-write window (see Combiner) starts for it when it leaves the
-parking, not when it leaves the buffer.
+=============  ==============================================================
+Pointer        Meaning
+=============  ==============================================================
+walk           the next 4-byte unit of the byte stream that the header walk
+               has not passed (a word address and a half)
+free           the oldest word still needed, the read pointer that crosses
+               to the write side as Gray code
+write          the buffer's write pointer, synchronized and converted to
+               binary; words below it can be read
+=============  ==============================================================
+
+The header walk reads the descriptor, then each section header, the status
+and the padding of each frame. For each section header it checks rb, symInc
+and the PRB range, and sends a request (``hdr_req_t``: key, start PRB, PRB
+count, arrival stamp) to the hub. It does not wait for the result and does
+not read the section's PRBs. It records where the PRBs start and moves the
+walk past them, one PRB a cycle and never past the write pointer, so every
+pointer difference stays within the 64 words of the buffer. A section that
+the checks skip is passed in the same way and its PRBs are counted as dropped,
+one a cycle.
+
+Up to three requested sections can be open, that is, not yet handed over to
+the combiner, and at most two of them wait for their results, the bound that
+the hub relies on. Results return in request order. Once the oldest section's
+result is in, the reader reads that section's PRBs from the buffer, four words
+a PRB at most. It reads the first words of a PRB into an assembly register
+while the slot map word is read, and reads the PRB's last word only in a cycle
+in which the slot is known and the PRB register will take the word at the next
+edge. The last word therefore goes from the buffer's output straight into the
+PRB register, so every PRB that meets no bank conflict is written at E7, seven
+cycles after its last word was read (see Combiner). An admitted section's PRBs
+go to the combiner as ``prb_t``: the context, the slot, the exponent and the
+216 mantissa bits, with ``last`` on the section's last PRB. The PRBs of a
+section that the hub drops are not read, and are counted as dropped, one a
+cycle.
+
+Header reads and PRB reads share the read port. A PRB read goes first, and the
+walk reads in any cycle that no PRB read takes. The walk moves only a pointer
+to pass PRBs, and reads one word for each section header, two for the
+descriptor and one for the status.
+
+The free pointer is the start of the oldest open section's next unread PRB,
+or the walk pointer when no section is open, rounded down to a word. It moves
+towards that target by one word a cycle at most, so its Gray code changes one
+bit at a time also when a dropped section or a frame's padding is passed, and
+the write side never sees a jump. Words stay in the buffer until the free
+pointer passes them, so a word can be read more than once (by the walk for a
+header that shares a word with a PRB, and again for the PRB).
 
 The slot of a PRB with absolute number p is
 
@@ -301,29 +334,44 @@ once every section of the frame has been handed over, it sends one commit
 (``commit_t``: context, generation, PRB count, good) per entry to the hub and
 counts the frame. No header of the next frame is sent before these commits.
 ``busy[k]`` and ``busy_ctx[k]`` name the context of each admitted open
-section (k = 0 for the older), from the admitting result until the combiner
-has taken its last PRB.
+section, from the admitting result until the combiner has taken its last PRB.
 
 When its buffer's read side enters ``hold`` (a port or core reset), the reader
-drops the rest of the frame and its parked PRBs, which no PRB counter counts.
-It waits for the results of its open sections, adds the admitted ones to its
-list, sends a bad commit for every context in the list, clears ``busy`` and
-waits for the next descriptor.
+drops the rest of the frame, whose PRBs are still in the buffer and are counted
+by no PRB counter. It waits for the results of its open sections, adds the
+admitted ones to its list, sends a bad commit for every context in the list,
+clears ``busy``, sets its walk and free pointers to zero with the buffer's own
+pointers, and waits for the next descriptor.
 
-Parking depth
-~~~~~~~~~~~~~
+Release 1.0 read the buffer as a stream and parked a PRB read ahead of its
+section's result in one of two registers, so a parked PRB reached the PRB
+register up to 56 cycles after it left the buffer (design review H6). The
+read-ahead by address removes the parking registers.
 
-Let R be the round trip from the hub's take of a header to its result, and
-allow 6 cycles after the result for the slot map read. With two open
-one-PRB sections the reader takes a section every (R + 6) / 2 cycles, so
-against the 14.44 core cycles in which such a section arrives within a frame
-(see Header rate) R may grow to 22 cycles. A section of n PRBs, n above the
-two parking places, holds the walk for about R + 4(n - 2) + 3 cycles against
-its 1.8 + 12.6n cycles on the link, which allows R up to 32 cycles for
-n = 3 and more for longer sections. R is 12 cycles without contention. In
-the line-rate runs its mean is 12 to 15 cycles and its maximum 47, and no
-elastic buffer holds more than 6 of its 64 words (63 before the parking), so
-two places are enough.
+Buffer fill with read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A PRB now stays in the buffer from its write until its section's result is
+in. Let R be the round trip from the hub's take of a header to its result.
+A header is read about 5 cycles after its word is written (3 for the pointer
+synchronizer, 2 for the read and the checks), and the section's last PRB
+leaves about R + 7 cycles later for a one-PRB section (the slot map read and
+the last word's read, with the first words read meanwhile), or R + 3 + 4n for
+n PRBs. The port writes 0.277 words a core cycle at line rate (8 bytes in each
+2.56 ns rx cycle, 709 ps core cycles). The oldest open section therefore holds
+about
+
+    fill = 0.277 (R + 12) + 4 words
+
+for one-PRB sections: 11.5 words at the mean round trip of 15 cycles in the
+line-rate runs of run 07, and 20.3 words at its maximum of 47, against the 64
+words of the buffer. With three open sections, two of them at the hub, a
+reader takes a one-PRB section every (R + 3) / 2 cycles or every 9 cycles,
+whichever is longer, so against the 15.20 core cycles in which such a section
+arrives (see Header rate) R may stay at 27 cycles for as long as the traffic
+lasts, and a longer round trip is absorbed by the buffer until the fill
+reaches 64 words. Two-PRB sections arrive every 27.84 cycles and leave the
+same margin.
 
 Hub
 ---
@@ -515,11 +563,13 @@ cases, against 63 words and lost frames before the change.
 Combiner
 --------
 
-A PRB's path counts core_clk edges from the edge at which the reader takes the
-PRB's last word from the buffer (E0):
+A PRB's path counts core_clk edges from the read edge of the PRB's last word
+at the buffer's read port (E0). In release 1.0 E0 was the reader's take of
+that word from a register behind the read port, two edges later.
 
 ====  =========================================================================
-E1    port reader register: PRB assembled, slot computed
+E1    port reader's PRB register: the last word straight from the buffer,
+      the earlier words from the assembly register, slot computed
 E2    combiner input register of that port, at the end of the wire from the
       south port site
 E3    arbitration of the four input registers and the release engine into one
