@@ -217,7 +217,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stage_times.txt
 
 # Own checks
-.PHONY: check-xprop check-scan check-slvt check-counters
+.PHONY: check-xprop check-scan check-slvt check-counters check-match check-list
 check-xprop: $(NETLIST)
 	scripts/check_xprop.sh
 	scripts/check_xprop.sh --netlist $(NETLIST)
@@ -237,6 +237,24 @@ check-counters:
 	sby -f -d $(BUILD)/counters_formal tb/counters_formal.sby > $(BUILD)/counters_formal.log 2>&1 \
 	  || { tail -5 $(BUILD)/counters_formal.log; exit 1; }
 	@grep 'DONE' $(BUILD)/counters_formal.log
+
+# Decide stage of the match pipeline, proved by induction
+# The proof shows that no reservation state holds a quick header, so the
+# classify stage moves on k_quick alone in those states.
+check-match:
+	@mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/match_formal tb/match_formal.sby > $(BUILD)/match_formal.log 2>&1 \
+	  || { tail -5 $(BUILD)/match_formal.log; exit 1; }
+	@grep 'DONE' $(BUILD)/match_formal.log
+
+# Context list of the port reader, proved by induction
+# The proof shows that nothing reads the entry at the tail before its lookup
+# writes it, so the lookups and commits do not depend on its contents.
+check-list:
+	@mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/list_formal tb/list_formal.sby > $(BUILD)/list_formal.log 2>&1 \
+	  || { tail -5 $(BUILD)/list_formal.log; exit 1; }
+	@grep 'DONE' $(BUILD)/list_formal.log
 
 # Equivalence of the synthesized and final netlists with the RTL
 # As with check-scan there is no prerequisite, so a missing netlist fails.
@@ -328,7 +346,7 @@ signoff: $(LAYOUT_DIR)/6_final.gds
 	signoff run signoff/ul_cwm.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
-OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan check-counters eqcheck clock-report gray-report worst-paths
+OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan check-counters check-match check-list eqcheck clock-report gray-report worst-paths
 
 .PHONY: own-checks
 own-checks:

@@ -113,7 +113,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets+late+errors+fragments",
-      "+test=pool+small+headers+reopen",
+      "+test=pool+small+headers+reopen+enables",
       "+test=backpressure+wrap+registers+statistics",
       "+test=linerate_one+linerate_shared+linerate_distinct+linerate_dense",
       "+test=buffer_fill +period_ns=1.418"

@@ -966,6 +966,35 @@ def case_reopen():
     return case
 
 
+def case_enables():
+    case = Case("enables", seed=19)
+
+    # Streams 0x41 and 0x43 differ from 0x40 and 0x42 only in the enable bit
+    disabled = [("w", REG_STREAM + 8 * 0x41, stream_word(0x1, False, 2, 8)),
+                ("w", REG_STREAM + 8 * 0x43, stream_word(0xF, False, 1, 8))]
+    case.setup({0x40: (0x1, 2, 8), 0x42: (0xF, 1, 8)}, deadline_base=5000, extra=disabled)
+
+    # Port 0 alone alternates enabled and disabled headers, one a frame, so that each of
+    # the eight stream word entries holds an enabled header next to disabled ones
+    for index in range(16):
+        stream = 0x40 + index % 2
+        frame = case.ru_frame([case.section(1 + index // 2, 0, 2)], eaxc=0x0100 | stream)
+        case.send(0, frame, at_ns=TRAFFIC_START_NS if index == 0 else None)
+
+    # All four ports alternate at once, ports 2 and 3 out of step with ports 0 and 1, so
+    # that the entries take the headers of every port in the order of arbitration
+    later = case.reference[:3] + (case.reference[3] + 1,)
+    for port in range(PORTS):
+        for index in range(8):
+            stream = 0x42 + (index + port // 2) % 2
+            frame = case.ru_frame([case.section(1 + index // 2, 0, 1)], eaxc=0x0100 | stream,
+                                  symbol_key=later)
+            case.send(port, frame, at_ns=2500.0 if index == 0 else None)
+    case.read_all(4500.0, streams=range(0x40, 0x44))
+    case.end(6000.0)
+    return case
+
+
 def fragment_frames(case, section_ids, size, width, eaxc):
     """Frames of 32 fragments, width PRBs each, that cover PRBs 0 to size - 1 of every section."""
     fragments = [(section_id, start) for section_id in section_ids for start in range(0, size, width)]
@@ -1052,6 +1081,7 @@ CASES = {
     "registers": case_registers,
     "statistics": case_statistics,
     "reopen": case_reopen,
+    "enables": case_enables,
     "linerate_one": case_linerate_one,
     "linerate_shared": case_linerate_shared,
     "linerate_distinct": case_linerate_distinct,

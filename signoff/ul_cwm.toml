@@ -199,6 +199,18 @@ patch = "tests/faults/counter_wraps.patch"
 command = "make --no-print-directory check-counters"
 says = "DONE (FAIL"
 
+[[fault]]
+name = "quick_reservation"
+patch = "tests/faults/quick_reservation.patch"
+command = "make --no-print-directory check-match"
+says = "DONE (FAIL"
+
+[[fault]]
+name = "list_hit_unused"
+patch = "tests/faults/list_hit_unused.patch"
+command = "make --no-print-directory check-list"
+says = "DONE (FAIL"
+
 # Hand-off views
 # make views writes them from the routed database, and make update-views copies
 # the abstract and the two timing models into views/.
