@@ -217,7 +217,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stage_times.txt
 
 # Own checks
-.PHONY: check-xprop check-scan check-slvt check-counters check-match check-list
+.PHONY: check-xprop check-scan check-slvt check-counters check-match check-list check-writeback
 check-xprop: $(NETLIST)
 	scripts/check_xprop.sh
 	scripts/check_xprop.sh --netlist $(NETLIST)
@@ -255,6 +255,13 @@ check-list:
 	sby -f -d $(BUILD)/list_formal tb/list_formal.sby > $(BUILD)/list_formal.log 2>&1 \
 	  || { tail -5 $(BUILD)/list_formal.log; exit 1; }
 	@grep 'DONE' $(BUILD)/list_formal.log
+
+# Write-back latency of every PRB without bank conflict, from the read edge of its
+# last buffer word to its bank write, on RTL with a probe bound in
+# Sign-off's bench may not look inside the design, so this runs the same bench apart.
+WRITEBACK_RTL := rtl
+check-writeback:
+	scripts/check_writeback.sh --rtl $(WRITEBACK_RTL) --out $(BUILD)/writeback
 
 # Equivalence of the synthesized and final netlists with the RTL
 # As with check-scan there is no prerequisite, so a missing netlist fails.
