@@ -264,11 +264,12 @@ parked. The change was reviewed in the same way before its RTL.
      - medium
      - A parked PRB has left the elastic buffer and waits for its result, so
        it is written back later than 7 core cycles after leaving the buffer.
-     - None yet. A PRB whose result is in goes straight to the combiner with
-       its 7-cycle count unchanged; a parked PRB waits up to 56 cycles first.
-       Reading ahead in the buffer by address would keep PRBs in the buffer
-       and needs a change of the buffer's read side. Listed as open.
-     - measured on ``workload`` and the ``linerate`` runs
+     - Fixed in release 1.1 by the functional ECO: the reader reads ahead in
+       the buffer by address and reads a section's PRBs only once its result
+       is in, and the parking places are gone (see the next table). Release
+       1.0 stays as it was.
+     - ``make check-writeback``: 65 cycles on the 1.0 RTL, 7 on the patched
+       RTL (run 12)
    * - H7
      - medium
      - The parking places and the pipelined match add cells at the frozen
@@ -393,3 +394,145 @@ showed the following. Each was fixed in the flow; the RTL did not change.
      - Each SRAM clock pin has a buffer of its own, fed one level above the
        nearest leaf buffer, and the tree is built to 30 ps.
      - The clock tree report (``make clock-report``)
+
+Review of the read-ahead port reader
+------------------------------------
+
+The change of release 1.1 (the reader reads its buffer by address, and a
+section's PRBs leave the buffer only once its result is in) was reviewed from
+the requirements and the specification alone before its RTL was written. The
+rows marked none are cases that looked dangerous and are held. Assertions
+named here are in the patched reader and buffer read side, and every bench
+run checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - Three admitted open sections of one reader, with two busy entries a
+       reader, leave the third context unnamed, so it can expire and be
+       released while its PRB is still in the buffer.
+     - At most two sections of a reader wait for results or are admitted;
+       the third place only holds a section that the hub dropped.
+     - assertion that no reader has three live sections; ``late``,
+       ``resets``; no run holds three open sections
+   * - A2
+     - high
+     - A short port reset while results are outstanding: the write side
+       leaves hold while the reader still waits, and would see a stale read
+       pointer and then a jump.
+     - The buffer clears its pointer at the handshake as before, and the free
+       target is the walk, zero from the hold on, for the whole abort.
+     - assertions that the Gray read pointer changes one bit a cycle and
+       stays within 64 words of the write pointer; ``resets``; no run times
+       the reset against outstanding results
+   * - A3
+     - high
+     - At a frame boundary the walk could pass the PRBs of the next frame's
+       first header before that header is sent, so the free pointer would pass
+       them.
+     - No fault: the walk reads the next descriptor only after the commits,
+       and passes a header's PRBs only after the header is sent.
+     - assertion that a PRB is read only after the walk passed it; the
+       ``linerate`` cases
+   * - A4
+     - high
+     - Two ports' PRBs reach their input registers at the same edge, and the
+       arbiter takes one of them a cycle later, so it is written at E8 with
+       its bank pair free.
+     - Not changed: the banks take one operation a cycle, and the
+       specification counts a wait at the arbiter as a bank conflict. Listed
+       as a limit.
+     - ``make check-writeback`` counts only PRBs taken in the cycle after
+       they enter the input register (2,505 of 14,912 left out in run 12)
+   * - A5
+     - medium
+     - With a fast result, the PRB reads of a 273-PRB section would overtake
+       the write pointer.
+     - PRBs are read only as the walk passes them, and the walk never passes
+       the write pointer.
+     - assertions on the walk and the PRB reads; ``workload``
+   * - A6
+     - medium
+     - The zero fill after an error or overflow is parsed as a section header
+       (sectionId 0, 273 PRBs) and requested, so an errored packet leaves for
+       a section that no RU sent.
+     - Not changed: release 1.0 parses the fill in the same way, and the ECO
+       changes only the reader's reads. Listed as open.
+     - ``errors`` (the errored flag); no run checks for the extra packet
+   * - A7
+     - medium
+     - A full buffer at a frame's descriptor leaves the parser's behaviour
+       unstated, and a zero descriptor would lose frame alignment.
+     - Not changed: the parser is as in release 1.0. Listed as open.
+     - ``buffer_fill``
+   * - A8
+     - medium
+     - A port reset empties complete frames waiting behind the reader's
+       frame, and no counter counts them; a frame cut before its descriptor
+       is lost uncounted too.
+     - Not changed: release 1.0 empties the buffer in the same way. Listed
+       as open.
+     - ``resets``
+   * - A9
+     - low
+     - A reset in the middle of a dropped section's PRB count leaves
+       PRBS_DROPPED depending on the reset's cycle.
+     - Not changed: drops are counted one a cycle as in release 1.0. Listed.
+     - not run
+   * - A10
+     - low
+     - The sustained round trip and the worst fill ignored the commits at a
+       frame boundary and the two busy entries.
+     - The specification gives (R + 12) / 2 cycles a one-PRB section, R up
+       to about 18, and a worst fill of about 34 words.
+     - the ``linerate`` cases (frames kept, fill probe of run 12)
+   * - A11
+     - low
+     - The fill figures came from release 1.0.
+     - Measured again on the patched RTL (run 12).
+     - run 12
+   * - A12
+     - none
+     - The Gray read pointer while a skipped section, a dropped section or
+       padding is passed.
+     - The free pointer follows its target one word a cycle.
+     - assertion that the Gray pointer changes one bit a cycle
+   * - A13
+     - none
+     - A core reset with results outstanding.
+     - The reader is reset with the hub, and waits for no result.
+     - ``resets``
+   * - A14
+     - none
+     - The last word goes straight into the PRB register only if that
+       register can take it at the next edge.
+     - The last word is read only when the PRB register is free.
+     - assertion that the PRB register is free at every load
+   * - A15
+     - none
+     - Two headers a reader at the hub, results in request order.
+     - Held as in release 1.0.
+     - the ``linerate`` cases
+   * - A16
+     - none
+     - The kept slot map word.
+     - Discarded at each section's start, after its own result, as before.
+     - ``linerate_one``, ``fragments``
+   * - A17
+     - none
+     - A section larger than the buffer.
+     - Its PRBs are read as they arrive once its result is in; no deadlock.
+     - ``workload``
+   * - A18
+     - none
+     - The one read port shared by the walk and the PRB reads.
+     - About a third of the cycles are used at line rate; PRB reads go first.
+     - the ``linerate`` cases

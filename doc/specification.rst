@@ -291,15 +291,21 @@ the checks skip is passed in the same way and its PRBs are counted as dropped,
 one a cycle.
 
 Up to three requested sections can be open, that is, not yet handed over to
-the combiner, and at most two of them wait for their results, the bound that
-the hub relies on. Results return in request order. Once the oldest section's
-result is in, the reader reads that section's PRBs from the buffer, four words
-a PRB at most. It reads the first words of a PRB into an assembly register
+the combiner. At most two of them may wait for their results or be admitted,
+because the hub keeps two busy entries for each reader and relies on two
+headers a reader at most, so the third place only holds a section that the
+hub dropped while its PRBs are counted. Results return in request order. Once
+the oldest section's result is in, the reader reads that section's PRBs from
+the buffer as the walk passes them, four words a PRB at most, so no read
+reaches past the write pointer. It reads the first words of a PRB into an assembly register
 while the slot map word is read, and reads the PRB's last word only in a cycle
 in which the slot is known and the PRB register will take the word at the next
 edge. The last word therefore goes from the buffer's output straight into the
-PRB register, so every PRB that meets no bank conflict is written at E7, seven
-cycles after its last word was read (see Combiner). An admitted section's PRBs
+PRB register, so every PRB that the combiner's arbiter takes in the cycle after
+it enters the input register is written at E7, seven cycles after its last word
+was read (see Combiner). A PRB that waits at the arbiter, because its bank pair
+is busy or another port's PRB or a release operation goes first, waits for the
+banks, and the specification counts that wait as a bank conflict. An admitted section's PRBs
 go to the combiner as ``prb_t``: the context, the slot, the exponent and the
 216 mantissa bits, with ``last`` on the section's last PRB. The PRBs of a
 section that the hub drops are not read, and are counted as dropped, one a
@@ -307,11 +313,14 @@ cycle.
 
 Header reads and PRB reads share the read port. A PRB read goes first, and the
 walk reads in any cycle that no PRB read takes. The walk moves only a pointer
-to pass PRBs, and reads one word for each section header, two for the
+to pass PRBs, and reads one word for each section header, one for the
 descriptor and one for the status.
 
 The free pointer is the start of the oldest open section's next unread PRB,
-or the walk pointer when no section is open, rounded down to a word. It moves
+or the walk pointer when no section is open, rounded down to a word. While the
+reader abandons a frame the target is the walk, which is zero from the
+buffer's hold on, so the free pointer stays at zero with the buffer's own
+pointers however long the reader waits for its results. The free pointer moves
 towards that target by one word a cycle at most, so its Gray code changes one
 bit at a time also when a dropped section or a frame's padding is passed, and
 the write side never sees a jump. Words stay in the buffer until the free
@@ -336,12 +345,12 @@ counts the frame. No header of the next frame is sent before these commits.
 ``busy[k]`` and ``busy_ctx[k]`` name the context of each admitted open
 section, from the admitting result until the combiner has taken its last PRB.
 
-When its buffer's read side enters ``hold`` (a port or core reset), the reader
+When its buffer's read side enters ``hold`` for a port reset, the reader
 drops the rest of the frame, whose PRBs are still in the buffer and are counted
 by no PRB counter. It waits for the results of its open sections, adds the
 admitted ones to its list, sends a bad commit for every context in the list,
-clears ``busy``, sets its walk and free pointers to zero with the buffer's own
-pointers, and waits for the next descriptor.
+clears ``busy``, and waits for the next descriptor. A core reset resets the
+reader with the hub, so no result is waited for then.
 
 Release 1.0 read the buffer as a stream and parked a PRB read ahead of its
 section's result in one of two registers, so a parked PRB reached the PRB
@@ -363,15 +372,22 @@ about
 
     fill = 0.277 (R + 12) + 4 words
 
-for one-PRB sections: 11.5 words at the mean round trip of 15 cycles in the
-line-rate runs of run 07, and 20.3 words at its maximum of 47, against the 64
-words of the buffer. With three open sections, two of them at the hub, a
-reader takes a one-PRB section every (R + 3) / 2 cycles or every 9 cycles,
-whichever is longer, so against the 15.20 core cycles in which such a section
-arrives (see Header rate) R may stay at 27 cycles for as long as the traffic
-lasts, and a longer round trip is absorbed by the buffer until the fill
-reaches 64 words. Two-PRB sections arrive every 27.84 cycles and leave the
-same margin.
+for one-PRB sections: 11.5 words at a round trip of 15 cycles and 20.3
+words at 47, against the 64 words of the buffer. A reader has at most two
+sections waiting or admitted, and each holds its place for about R + 12
+cycles, so a reader takes a one-PRB section about every (R + 12) / 2 cycles.
+Against the 15.20 core cycles in which such a section arrives (see Header
+rate) R may stay at about 18 cycles for as long as the traffic lasts, and a
+longer round trip is absorbed by the buffer until the fill reaches 64 words.
+Two-PRB sections hold their place for about R + 16 cycles against 27.84, so
+R may stay at about 39. A frame's commits go out only after its last section
+has been handed over, so at a frame boundary the next frame's first section
+also waits for the commits, which raises the worst fill to about 34 words at
+two round trips of 47 cycles and 32 commits.
+
+In the bench on the patched RTL (run 12) a probe of a local build saw 9 to
+17 words in use in the line-rate cases and at most 31 in any run, round trips
+of 12 to 20 cycles on average and 95 at most, and never three open sections.
 
 Hub
 ---
