@@ -361,12 +361,57 @@ own-checks:
 
 # Continuous integration
 # Every step runs even after a failure, and the closing line counts them. A
-# step whose name is a key of signoff/pending counts as open, not failed.
-CI_STEPS := signoff-function route signoff-early signoff-layout $(OWN_CHECKS)
+# step whose name is a key of signoff/pending counts as open, not failed. The
+# steps run in lanes side by side: the function checks of both designs; the
+# layout of 1.0, its layout checks and own checks; and the ECO on the routed
+# 1.0, its layout checks and own checks. Each step keeps its log in build/ci/.
+CI_ECO_CHECKS = $(filter-out $(OWN_CHECKS),$(ECO_OWN_CHECKS))
+CI_STEPS = signoff-function route signoff-early signoff-layout $(OWN_CHECKS) \
+           eco-signoff-function eco-layout eco-signoff-layout $(CI_ECO_CHECKS)
+CI_JOBS  := 6
+CI_DIR   := $(BUILD)/ci
 
 .PHONY: ci run-steps
 ci:
-	@$(MAKE) --no-print-directory run-steps STEPS="$(CI_STEPS)"
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_STEPS)))
+	@passed=0; failed=0; open=0; \
+	for step in $(CI_STEPS); do \
+	  case "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" in \
+	    passed) passed=$$((passed + 1)) ;; \
+	    open)   open=$$((open + 1)) ;; \
+	    *)      failed=$$((failed + 1)); echo "ci: $$step FAILED, log in $(CI_DIR)/$$step.log" ;; \
+	  esac; \
+	done; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0
+
+# One step of CI: its status file says passed, open or failed
+$(CI_DIR)/%.status:
+	@echo "ci: $* started at $$(date +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then \
+	  status=passed; \
+	elif grep -q "^$*[[:space:]]" signoff/pending; then \
+	  status=open; \
+	else \
+	  status=failed; tail -30 $(CI_DIR)/$*.log; \
+	fi; \
+	echo $$status > $@; \
+	echo "ci: $* $$status after $$(( $$(date +%s) - start )) s"
+
+# Lanes of CI
+# A step follows the one ahead of it in its lane, so that the lanes together
+# keep to the machine's cores.
+define ci_chain
+$(if $(word 2,$(1)),$(eval $(CI_DIR)/$(word 2,$(1)).status: $(CI_DIR)/$(word 1,$(1)).status)$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+endef
+$(CI_DIR)/eco-signoff-function.status: $(CI_DIR)/signoff-function.status
+$(CI_DIR)/signoff-early.status: $(CI_DIR)/route.status
+$(CI_DIR)/signoff-layout.status: $(CI_DIR)/route.status
+$(CI_DIR)/eco-layout.status: $(CI_DIR)/route.status
+$(CI_DIR)/eco-signoff-layout.status: $(CI_DIR)/eco-layout.status
+$(call ci_chain,signoff-early $(OWN_CHECKS))
 
 run-steps:
 	@passed=0; failed=0; open=0; \
@@ -393,3 +438,179 @@ readme-picture:
 	PICTURE_FILE=$(REPORT_DIR)/ul_cwm_routed_large.png \
 	  $(call run_viewer,flow/routed_picture.tcl,$(REPORT_DIR)/routed_picture.log)
 	/usr/bin/convert $(REPORT_DIR)/ul_cwm_routed_large.png -resize 480x -colors 64 runs/ul_cwm_routed.png
+
+# Functional ECO of release 1.0
+# The patches in eco/ change a copy of the RTL, which is synthesized with the
+# same script. The frozen netlist and the changed one are compared unit by unit,
+# and the changed cones are copied into the routed database of 1.0, which the
+# stages above rebuild.
+ECO_DIR        := $(BUILD)/eco
+ECO_RTL_DIR    := $(ECO_DIR)/rtl
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/ul_cwm.v
+
+# Units that the patches change, and their registers that keep their meaning
+# for the other units, so that cones elsewhere that read only these stay
+ECO_UNITS := g_port[*].u_port_reader.* g_port[*].u_eb_read.*
+ECO_KEPT  := g_port[*].u_port_reader.hdr* g_port[*].u_port_reader.prb* g_port[*].u_port_reader.cm* \
+             g_port[*].u_port_reader.sm_req g_port[*].u_port_reader.sm_addr* g_port[*].u_port_reader.events* \
+             g_port[*].u_eb_read.rptr_gray* g_port[*].u_eb_read.hold g_port[*].u_eb_read.busy
+
+.PHONY: eco-rtl eco-synth eco
+eco-rtl: $(ECO_DIR)/rtl.sha
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_LAYOUT_DIR)/6_final.gds
+
+# Patched copy of the RTL
+$(ECO_DIR)/rtl.sha: $(RTL_FILES) $(ECO_PATCHES) FORCE
+	$(update_stamp)
+	@if [ ! -d $(ECO_RTL_DIR) ] || [ $@ -nt $(ECO_RTL_DIR) ]; then \
+	  rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_RTL_DIR) && \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "ECO: applying $$patch"; \
+	    patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; \
+	  done; \
+	  touch $(ECO_RTL_DIR); \
+	fi
+
+# Synthesis of the patched RTL
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DIR)/rtl.sha $(SYNTH_SCRIPT) flow/settings.tcl flow/open.tcl $(SDC_FILE) FORCE
+	$(update_stamp)
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	@echo "Synthesis of the patched RTL, log in $(ECO_SYNTH_DIR)/synth.log"
+	$(call timed,SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(call run_synth,$(ECO_SYNTH_DIR)/synth.log),eco_synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_DIR)/synth.log
+
+# Patch of the routed database: cones to copy, registers to add and remove
+ECO_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
+
+$(ECO_DIR)/patch.sha: $(NETLIST) $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.v flow/eco_diff.py FORCE
+	$(update_stamp)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha
+	python3 flow/eco_diff.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(LAYOUT_DIR)/6_final.v \
+	  $(foreach lef,$(ECO_LEF),--lef '$(lef)') $(foreach unit,$(ECO_UNITS),--unit '$(unit)') \
+	  $(foreach kept,$(ECO_KEPT),--keep '$(kept)') --out $@ | tee $(ECO_DIR)/patch.log
+
+# Netlist edit, placement of the new cells, their clocks and scan
+$(ECO_LAYOUT_DIR)/eco_1_netlist.sha: $(LAYOUT_DIR)/6_final.odb $(ECO_DIR)/patch.tcl $(PLACE_SCRIPTS) flow/eco_netlist.tcl FORCE
+	$(update_stamp)
+
+$(ECO_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO_LAYOUT_DIR)/eco_1_netlist.sha
+	@echo "ECO netlist edit, log in $(ECO_LAYOUT_DIR)/eco_1_netlist.log"
+	$(call timed,LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DB=$(LAYOUT_DIR)/6_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  $(call run_layout,flow/eco_netlist.tcl,$(ECO_LAYOUT_DIR)/eco_1_netlist.log),eco_netlist)
+	@grep '^ECO' $(ECO_LAYOUT_DIR)/eco_1_netlist.log
+
+# Repair of the new cones and routing of the touched nets
+# These stages share their file names with the layout's own, so they are left
+# out when a sub-make points LAYOUT_DIR at the ECO's folder (make eco-views).
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+$(ECO_LAYOUT_DIR)/5_route.sha: $(ECO_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl FORCE
+	$(update_stamp)
+
+$(ECO_LAYOUT_DIR)/5_route.odb: $(ECO_LAYOUT_DIR)/5_route.sha
+	@echo "ECO repair and routing, log in $(ECO_LAYOUT_DIR)/5_route.log"
+	$(call timed,LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(call run_layout,flow/eco_route.tcl,$(ECO_LAYOUT_DIR)/5_route.log),eco_route)
+	@cat $(ECO_LAYOUT_DIR)/5_route.rpt
+
+# Routed repair, fill and final views of the ECO, by the stage that closes 1.0
+$(ECO_LAYOUT_DIR)/6_final.sha: $(ECO_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+	$(update_stamp)
+
+$(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/6_final.sha
+	@echo "ECO routed repair and fill, log in $(ECO_LAYOUT_DIR)/6_final.log"
+	$(call timed,LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(call run_layout,flow/eco.tcl,$(ECO_LAYOUT_DIR)/6_final.log),eco_final)
+	@cat $(ECO_LAYOUT_DIR)/6_final.rpt $(ECO_LAYOUT_DIR)/6_final_clocks.rpt
+
+$(ECO_LAYOUT_DIR)/6_final_gds.sha: $(ECO_LAYOUT_DIR)/6_final.odb flow/settings.tcl flow/merge_gds.py FORCE
+	$(update_stamp)
+
+$(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final_gds.sha
+	@echo "ECO GDS merge, log in $(ECO_LAYOUT_DIR)/6_final_gds.log"
+	$(call timed,$(call run_gds,flow/merge_gds.py,$(ECO_LAYOUT_DIR)/6_final.def,$@,$(ECO_LAYOUT_DIR)/6_final_gds.log),eco_gds)
+endif
+
+# Hand-off views of the ECO database, in a folder of their own
+ECO_COMMITTED_VIEWS := views/eco
+
+.PHONY: eco-views update-eco-views
+eco-views:
+	@$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+update-eco-views: eco-views
+	@mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_LAYOUT_DIR)/views/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
+
+# Own checks of the ECO database
+# The checks of units that the patches leave alone (the counters and the match
+# pipeline) are the same as those of 1.0. The reports take the ECO's routed
+# netlist and parasitics.
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-xprop eco-check-slvt eco-check-scan check-counters check-match \
+                  eco-eqcheck eco-clock-report eco-gray-report eco-worst-paths eco-check-writeback
+ECO_REPORTS    := FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(ECO_LAYOUT_DIR)/6_final.spef \
+                  REPORT_DIR=$(ECO_LAYOUT_DIR)
+
+.PHONY: eco-own-checks $(filter eco-%,$(ECO_OWN_CHECKS))
+eco-own-checks:
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO_OWN_CHECKS)"
+
+eco-check-floorplan:
+	tclsh scripts/check_floorplan.tcl --start $(LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(ECO_LAYOUT_DIR)/6_final.def --settings $(FLOW_SETTINGS)
+
+eco-check-xprop:
+	scripts/check_xprop.sh --rtl-root $(ECO_DIR) --out $(BUILD)/xprop/eco_rtl
+	scripts/check_xprop.sh --netlist $(ECO_NETLIST) --out $(BUILD)/xprop/eco_netlist
+
+eco-check-slvt:
+	tclsh scripts/slvt_share.tcl $(ECO_NETLIST)
+
+eco-check-scan:
+	scripts/check_scan.sh $(ECO_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/eco_final
+
+eco-eqcheck:
+	RTL_FILES="$(ECO_RTL_FILES)" $(call run_eqcheck,eco_synth,$(ECO_NETLIST),,$(ECO_SYNTH_DIR))
+	RTL_FILES="$(ECO_RTL_FILES)" $(call run_eqcheck,eco_final,$(ECO_LAYOUT_DIR)/6_final.v,scan,$(ECO_SYNTH_DIR))
+
+eco-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(ECO_REPORTS)
+
+eco-gray-report:
+	@$(MAKE) --no-print-directory gray-report $(ECO_REPORTS)
+
+eco-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths $(ECO_REPORTS)
+
+eco-check-writeback:
+	scripts/check_writeback.sh --rtl $(ECO_RTL_DIR) --out $(BUILD)/writeback/eco
+
+# Design file of the ECO for sign-off
+# It is design.json with the RTL taken from the patched copy. The buffer-fill
+# run's core period is longer, because the read-ahead empties the buffer at
+# 1.418 ns before it fills: at 1.98 ns it holds up to 60 of 64 words.
+ECO_BUFFER_FILL_PERIOD := 1.98
+
+$(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl.sha Makefile
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  design["files"] = [name.replace("rtl/", "$(ECO_RTL_DIR)/", 1) if name.startswith("rtl/") else name for name in design["files"]]; \
+	  design["bench"]["plusargs"] = [entry.replace("+period_ns=1.418", "+period_ns=$(ECO_BUFFER_FILL_PERIOD)") for entry in design["bench"]["plusargs"]]; \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+# Sign-off checks of the ECO that CI runs
+.PHONY: eco-layout eco-signoff-function eco-signoff-layout
+eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb
+
+eco-signoff-function: $(ECO_DIR)/design.json
+	signoff run signoff/ul_cwm_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-function
+
+eco-signoff-layout: $(ECO_LAYOUT_DIR)/6_final.odb
+	signoff run signoff/ul_cwm_eco.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-layout
+
+# The ECO's own checks follow its layout in one lane of CI
+$(call ci_chain,eco-layout $(CI_ECO_CHECKS))

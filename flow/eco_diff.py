@@ -1,0 +1,485 @@
+#!/usr/bin/env python3
+# Functional ECO patch from two synthesized netlists
+
+import argparse
+import glob
+import hashlib
+import re
+import sys
+import threading
+
+sys.setrecursionlimit(1000000)
+
+CELL_RE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($")
+PIN_RE = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(([^()]*)\)")
+PORT_RE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+);")
+TOKEN_RE = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-F]+")
+
+
+EXIT = [1]
+
+
+def fail(message):
+    print(f"eco_diff: FAIL {message}")
+    raise SystemExit(1)
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def register_name(instance):
+    """Register name without the suffix that synthesis gives its flop type"""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+
+
+# Read pin directions from the LEF files
+def read_directions(lef_files):
+    directions = {}
+    for path in lef_files:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions[macro] = {}
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].rstrip(";")
+                    directions[macro][re.sub(r"\[\d+\]$", "", pin)] = words[1].rstrip(";")
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions
+
+
+# Split a connection into its bit nets, most significant first
+def bit_nets(text):
+    text = text.strip()
+    if text.startswith("{"):
+        text = text[1:-1]
+    nets = []
+    for token in TOKEN_RE.findall(text):
+        if "'" in token:
+            width, value = token.split("'")
+            base = 2 if value[0] == "b" else 16
+            number = int(value[1:], base)
+            nets.extend(f"1'b{(number >> bit) & 1}" for bit in reversed(range(int(width))))
+        else:
+            nets.append(plain(token))
+    return nets
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.path = path
+        self.inputs = set()
+        self.outputs = set()
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        self.read(path, directions)
+
+    def read(self, path, directions):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for statement in text.split(";"):
+            statement = " ".join(statement.split())
+            if not statement:
+                continue
+            words = statement.split(" ", 2)
+            if words[0] in ("module", "endmodule", "wire", "assign"):
+                if words[0] == "assign":
+                    fail(f"{path}: assign statements are not read")
+                continue
+            if words[0] in ("input", "output"):
+                port = PORT_RE.match(statement + ";")
+                kind, high, low, name = port.groups()
+                bits = [name] if high is None else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
+                (self.inputs if kind == "input" else self.outputs).update(bits)
+                continue
+            if words[0] == "endmodule":
+                continue
+            if len(words) < 3:
+                fail(f"{path}: unread statement '{statement[:80]}'")
+            master, name, rest = words[0], plain(words[1]), words[2]
+            if master not in directions:
+                fail(f"{path}: no LEF view of {master} ({name})")
+            pins = {}
+            for pin, connection in PIN_RE.findall(rest):
+                pins[pin] = bit_nets(connection)
+            self.cells[name] = (master, pins)
+            for pin, nets in pins.items():
+                direction = directions[master].get(pin)
+                if direction is None:
+                    fail(f"{path}: {master} has no pin {pin}")
+                for bit, net in enumerate(nets):
+                    if direction == "OUTPUT":
+                        if net in self.driver:
+                            fail(f"{path}: net {net} has two drivers")
+                        self.driver[net] = (name, pin, bit)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin, bit))
+
+
+# Match a name against patterns in which * is the only wildcard
+def matcher(patterns):
+    expressions = [re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+                   for pattern in patterns]
+    return lambda name: any(expression.match(name) for expression in expressions)
+
+
+# Name a cell's function without its drive strength and threshold voltage
+def function_of(master):
+    return re.sub(r"x[0-9p]+_ASAP7_75t_[A-Z]+$", "", master)
+
+
+# Classify masters
+def kind_of(master):
+    if master.startswith(("fakeram", "fakeregfile")):
+        return "macro"
+    if master.startswith("ICG"):
+        return "gate"
+    if master.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC")):
+        return "register"
+    return "logic"
+
+
+class Cones:
+    """Structural signature of every net: its driver and, through logic, its leaves"""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def leaf(self, net):
+        netlist = self.netlist
+        if net.startswith("1'b"):
+            return f"constant {net[-1]}"
+        if net in netlist.inputs:
+            return f"port {net}"
+        if net not in netlist.driver:
+            return f"undriven {net}"
+        name, pin, bit = netlist.driver[net]
+        master, _ = netlist.cells[name]
+        kind = kind_of(master)
+        if kind == "register":
+            return f"register {register_name(name)} {pin}"
+        if kind == "macro":
+            return f"macro {name} {pin}[{bit}]"
+        if kind == "gate":
+            return f"gate {name}"
+        return None
+
+    def signature(self, net):
+        # Walk the cone without recursion, since logic can be thousands of gates deep
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            text = self.leaf(top)
+            if text is None:
+                name, pin, _ = self.netlist.driver[top]
+                master, pins = self.netlist.cells[name]
+                inputs = [(input_pin, pins[input_pin][0]) for input_pin in sorted(pins)
+                          if DIRECTIONS[master].get(input_pin) != "OUTPUT"]
+                pending = [input_net for _, input_net in inputs if input_net not in self.memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                text = f"{function_of(master)}.{pin}(" + ",".join(f"{input_pin}={self.memo[input_net]}"
+                                                      for input_pin, input_net in inputs) + ")"
+            self.memo[top] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return self.memo[net]
+
+
+class Reach:
+    """Whether a net's cone reads any register that a test selects"""
+
+    def __init__(self, netlist, selected):
+        self.netlist = netlist
+        self.selected = selected
+        self.memo = {}
+
+    def reaches(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            netlist = self.netlist
+            value = None
+            if top.startswith("1'b") or top in netlist.inputs or top not in netlist.driver:
+                value = False
+            else:
+                name, pin, _ = netlist.driver[top]
+                master, pins = netlist.cells[name]
+                kind = kind_of(master)
+                if kind == "register":
+                    value = self.selected(register_name(name))
+                elif kind != "logic":
+                    value = False
+                else:
+                    inputs = [pins[input_pin][0] for input_pin in pins
+                              if DIRECTIONS[master].get(input_pin) != "OUTPUT"]
+                    pending = [input_net for input_net in inputs if input_net not in self.memo]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    value = any(self.memo[input_net] for input_net in inputs)
+            self.memo[top] = value
+            stack.pop()
+        return self.memo[net]
+
+
+# List the endpoints of a netlist: register, gate and macro inputs, and outputs
+def endpoints(netlist):
+    found = {}
+    for name, (master, pins) in netlist.cells.items():
+        kind = kind_of(master)
+        if kind == "logic":
+            continue
+        key_name = register_name(name) if kind == "register" else name
+        for pin, nets in pins.items():
+            if DIRECTIONS[master].get(pin) == "OUTPUT" or pin in CLOCK_PINS:
+                continue
+            for bit, net in enumerate(nets):
+                found[(key_name, pin, bit)] = (name, net)
+    for port in netlist.outputs:
+        found[("port", port, 0)] = (None, port)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="netlist of the frozen design")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist written from the routed database")
+    parser.add_argument("--lef", action="append", required=True, help="LEF file or pattern")
+    parser.add_argument("--out", required=True, help="patch for the layout, as Tcl")
+    parser.add_argument("--prefix", default="eco_", help="name prefix of new cells and nets")
+    parser.add_argument("--unit", action="append", required=True,
+                        help="pattern of the cells of a changed unit (* is the wildcard)")
+    parser.add_argument("--keep", action="append", default=[],
+                        help="pattern of a unit's registers that keep their meaning for other units")
+    args = parser.parse_args()
+
+    lef_files = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
+    if not lef_files:
+        fail("no LEF file found")
+    global DIRECTIONS
+    DIRECTIONS = read_directions(lef_files)
+
+    print(f"eco_diff: reading {args.old}")
+    old = Netlist(args.old, DIRECTIONS)
+    print(f"eco_diff: reading {args.new}")
+    new = Netlist(args.new, DIRECTIONS)
+    print(f"eco_diff: reading {args.layout}")
+    layout = Netlist(args.layout, DIRECTIONS)
+    print(f"eco_diff: {len(old.cells)} cells before, {len(new.cells)} after, {len(layout.cells)} in the layout")
+    if old.inputs != new.inputs or old.outputs != new.outputs:
+        fail("the ports differ, which an ECO cannot change")
+
+    old_cones = Cones(old)
+    new_cones = Cones(new)
+    old_ends = endpoints(old)
+    new_ends = endpoints(new)
+
+    # Registers, gates and macros by name
+    def sequential(netlist):
+        names = {}
+        for name, (master, _) in netlist.cells.items():
+            kind = kind_of(master)
+            if kind != "logic":
+                names[register_name(name) if kind == "register" else name] = (name, master, kind)
+        return names
+    old_seq = sequential(old)
+    new_seq = sequential(new)
+    layout_seq = sequential(layout)
+    removed = sorted(set(old_seq) - set(new_seq))
+    added = sorted(set(new_seq) - set(old_seq))
+    for key in added:
+        if new_seq[key][2] != "register":
+            fail(f"new {new_seq[key][2]} {key}: only registers can be added")
+    for key in removed:
+        if old_seq[key][2] != "register":
+            fail(f"removed {old_seq[key][2]} {key}: only registers can be removed")
+    for key in set(old_seq) & set(new_seq):
+        if key not in layout_seq:
+            fail(f"{key} is in both netlists but not in the layout")
+
+    # Endpoints whose cone changed
+    # Synthesis maps the whole block afresh, so cones are compared by unit, not by
+    # gates. An endpoint of a changed unit is taken unless its cone is the same gate
+    # for gate; an endpoint elsewhere is taken if its cone reads a register of a
+    # changed unit other than those that keep their meaning, or a removed register.
+    in_unit = matcher(args.unit)
+    kept = matcher(args.keep)
+    removed_set = set(removed)
+    inner = lambda name: in_unit(name) and not kept(name)
+    new_reach = Reach(new, inner)
+    old_reach = Reach(old, lambda name: inner(name) or name in removed_set)
+    changed = []
+    same = 0
+    for key, (name, net) in sorted(new_ends.items()):
+        if key[0] in added:
+            changed.append(key)
+            continue
+        if key not in old_ends:
+            fail(f"endpoint {key} of a kept cell is new")
+        old_net = old_ends[key][1]
+        if key[0] != "port" and in_unit(key[0]):
+            if new_cones.signature(net) == old_cones.signature(old_net):
+                same += 1
+            else:
+                changed.append(key)
+        elif new_reach.reaches(net) or old_reach.reaches(old_net):
+            changed.append(key)
+    outside = sum(1 for key in changed if key[0] == "port" or not in_unit(key[0]))
+    print(f"eco_diff: {len(removed)} registers removed, {len(added)} added, "
+          f"{len(changed)} of {len(new_ends)} endpoints changed ({outside} outside the units, "
+          f"{same} in the units unchanged gate for gate)")
+
+    # Nets of the frozen design by signature, where the layout still has them
+    layout_nets = set(layout.driver) | layout.inputs
+    reuse = {}
+    for net in old.driver:
+        if net in layout_nets:
+            reuse.setdefault(old_cones.signature(net), net)
+
+    # Copy the changed cones, reusing every net that the layout has
+    cells = {}
+    nets = {}
+    counter = [0]
+
+    def new_net_name():
+        counter[0] += 1
+        return f"{args.prefix}net_{counter[0]}"
+
+    def map_net(net, region):
+        if net in nets:
+            return nets[net]
+        if net.startswith("1'b"):
+            result = ("constant", net[-1])
+        elif net in new.inputs:
+            result = ("net", net)
+        else:
+            name, pin, bit = new.driver[net]
+            master, pins = new.cells[name]
+            kind = kind_of(master)
+            signature = new_cones.signature(net)
+            if kind == "register":
+                key = register_name(name)
+                if key in added:
+                    result = ("output", new_seq[key][0], pin)
+                else:
+                    result = ("output", layout_seq[key][0], pin)
+            elif kind in ("macro", "gate"):
+                result = ("output", layout_seq[name][0], f"{pin}" if len(pins[pin]) == 1 else f"{pin}[{len(pins[pin]) - 1 - bit}]")
+            elif signature in reuse:
+                result = ("net", reuse[signature])
+            else:
+                created = new_net_name()
+                result = ("net", created)
+                nets[net] = result
+                if name not in cells:
+                    cells[name] = [f"{args.prefix}cell_{len(cells) + 1}", master, {}, None, region]
+                entry = cells[name]
+                entry[2][pin] = created
+                if entry[3] is None:
+                    entry[3] = {}
+                    for input_pin, input_nets in pins.items():
+                        if DIRECTIONS[master].get(input_pin) != "OUTPUT":
+                            entry[3][input_pin] = map_net(input_nets[0], region)
+                return result
+        nets[net] = result
+        return result
+
+    # Region of an endpoint's cone: the port site of a port's unit
+    def region_of(name):
+        match = re.match(r"g_port\[(\d+)\]\.(u_[A-Za-z0-9_]+)\.", name or "")
+        if not match or match.group(2) == "u_tod_sync":
+            return ""
+        return f"port_site_{match.group(1)}"
+
+    connections = []
+    for key in changed:
+        name, net = new_ends[key]
+        target = map_net(net, region_of(key[0] if key[0] != "port" else ""))
+        if key[0] == "port":
+            connections.append(("port", key[1], None, target))
+        else:
+            master, pins = new.cells[name]
+            pin = key[1] if len(pins[key[1]]) == 1 else f"{key[1]}[{len(pins[key[1]]) - 1 - key[2]}]"
+            if kind_of(master) == "register":
+                instance = new_seq[key[0]][0] if key[0] in added else layout_seq[key[0]][0]
+            else:
+                instance = layout_seq[key[0]][0]
+            connections.append((instance, pin, None, target))
+
+    # New registers with their clocks
+    new_registers = []
+    for key in added:
+        name, master, _ = new_seq[key]
+        clock = new.cells[name][1].get("CLK", [None])[0]
+        clock_leaf = new_cones.leaf(clock) if clock else None
+        if clock_leaf is None or not (clock_leaf.startswith("port ") or clock_leaf.startswith("gate ")):
+            fail(f"register {key} has a clock that is neither a port nor a clock gate: {clock}")
+        source = clock_leaf.split()[1]
+        if clock_leaf.startswith("gate "):
+            source = layout_seq[source][0]
+        new_registers.append((name, master, clock_leaf.split()[0], source, region_of(key)))
+
+    def tcl_target(target):
+        if target[0] == "constant":
+            return f"{{constant {target[1]}}}"
+        if target[0] == "net":
+            return f"{{net {{{target[1]}}}}}"
+        return f"{{output {{{target[1]}}} {target[2]}}}"
+
+    with open(args.out, "w") as out:
+        out.write("# Functional ECO patch, generated by flow/eco_diff.py\n")
+        out.write(f"# from {args.old} and {args.new} against {args.layout}\n")
+        out.write("set eco_removed_registers {\n")
+        for key in removed:
+            out.write(f"  {{{layout_seq[key][0]}}}\n")
+        out.write("}\n")
+        out.write("set eco_new_registers {\n")
+        for key, master, clock_kind, source, region in new_registers:
+            out.write(f"  {{{{{key}}} {master} {clock_kind} {{{source}}} {{{region}}}}}\n")
+        out.write("}\n")
+        out.write("set eco_cells {\n")
+        for new_name, master, outputs, pins, region in cells.values():
+            output_text = " ".join(f"{pin} {net}" for pin, net in sorted(outputs.items()))
+            pin_text = " ".join(f"{pin} {tcl_target(target)}" for pin, target in sorted(pins.items()))
+            out.write(f"  {{{new_name} {master} {{{output_text}}} {{{pin_text}}} {{{region}}}}}\n")
+        out.write("}\n")
+        out.write("set eco_endpoints {\n")
+        for instance, pin, _, target in connections:
+            out.write(f"  {{{{{instance}}} {{{pin}}} {tcl_target(target)}}}\n")
+        out.write("}\n")
+    print(f"eco_diff: {len(cells)} cells and {counter[0]} nets to add, {len(connections)} endpoints to reconnect")
+    print(f"eco_diff: wrote {args.out}")
+    EXIT[0] = 0
+
+
+DIRECTIONS = {}
+CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
+
+if __name__ == "__main__":
+    # Copying a cone recurses once for each gate on its deepest path
+    threading.stack_size(1 << 29)
+    worker = threading.Thread(target=main)
+    worker.start()
+    worker.join()
+    sys.exit(EXIT[0])

@@ -1,0 +1,131 @@
+# Functional ECO: repair of the new cones and routing of the touched nets
+
+set flow_dir [file dirname [file normalize [info script]]]
+set stage_input_db $::env(LAYOUT_DIR)/eco_1_netlist.odb
+set stage_corners 1
+source $flow_dir/open.tcl
+source $flow_dir/stage_report.tcl
+set block [ord::get_db_block]
+read_tree_constraints
+
+# Route globally for the timing of the new cones
+# The old nets keep their wires, and the guides of every net give the estimates.
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+with_output_to_variable route_log {
+  global_route -congestion_report_file $layout_dir/eco_2_congestion.rpt -allow_congestion -verbose
+}
+set overflow unknown
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+puts $route_log
+puts "ECO global route overflow: $overflow"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Note where every cell stands and what it is
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+set before [cell_places $block]
+
+# Keep repair to the nets that the ECO touched
+# The nets that still have their wires are the untouched ones. Left free, slew
+# and noise repair rebuffered long old nets near the new cells, and the reset
+# input of port 0 then missed its 1 ns budget by 33 ps.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "ECO repair: [llength $kept_nets] untouched nets kept as they are"
+
+# Repair slew, setup and hold of the new cones
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_cells
+
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+
+# Legalize only the new, resized and repair cells
+# The ECO's own cells start with eco_, and cells that repair added or resized
+# differ from their place or master before repair. Every other cell is locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed [expr {[string match eco_* $name] || ![dict exists $before $name]
+                     || [lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]}]
+  if {!$changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off the nets of every cell that repair added, moved or resized
+set after [cell_places $block]
+set touched_nets 0
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched_nets
+    }
+  }
+}
+puts "ECO repair: [expr {[dict size $after] - [dict size $before]}] cells added, wires taken off $touched_nets more nets"
+global_route -end_incremental
+
+# Route the nets without wires in detail
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $layout_dir/5_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set router_violations [count_router_violations $layout_dir/5_route_drc.rpt]
+
+# Route again while violations are left
+# The router stops when its count no longer falls, and a further call goes on
+# from the wires it left.
+for {set call 2} {$call <= 4 && $router_violations > 0} {incr call} {
+  puts "Router violations after call [expr {$call - 1}]: $router_violations"
+  detailed_route -output_drc $layout_dir/5_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set router_violations [count_router_violations $layout_dir/5_route_drc.rpt]
+}
+puts "Router violations: $router_violations"
+write_db $layout_dir/5_route.odb
+
+# Extract for the routed repair that follows
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/5_route.spef
+}
+report_checks -path_delay max -group_path_count 5 -format end > $layout_dir/5_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $layout_dir/5_route_paths.rpt
+report_check_types -max_slew -max_capacitance -violators >> $layout_dir/5_route_paths.rpt
+set counts [instance_counts $block]
+write_summary $layout_dir/5_route.rpt [list \
+  instances [dict get $counts instances] \
+  hold_cells [dict get $counts hold_cells] \
+  overflow $overflow \
+  {*}[timing_summary] \
+  router_violations $router_violations]
