@@ -116,9 +116,11 @@ proc read_def {path prefix} {
       NETS {
         set members {}
         set index 0
-        while {[set index [lsearch -start $index -exact $words "("]] >= 0} {
-          if {[lindex $words [expr {$index + 3}]] eq ")"} {
-            lappend members [list [lindex $words [expr {$index + 1}]] [lindex $words [expr {$index + 2}]]]
+        set wires [lsearch -exact $words "+"]
+        set connections [expr {$wires < 0 ? $words : [lrange $words 0 [expr {$wires - 1}]]}]
+        while {[set index [lsearch -start $index -exact $connections "("]] >= 0} {
+          if {[lindex $connections [expr {$index + 3}]] eq ")"} {
+            lappend members [list [lindex $connections [expr {$index + 1}]] [lindex $connections [expr {$index + 2}]]]
           }
           incr index
         }
