@@ -343,15 +343,29 @@ signoff-early: $(LAYOUT_DIR)/3_place_detail.odb
 signoff-layout: $(LAYOUT_DIR)/6_final.odb
 	signoff run signoff/ul_cwm.toml --only routing,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-layout
 
-# Whole sign-off of the rebuilt level, then the own checks
+# Whole sign-off of the rebuilt level and of its ECO, each with its own checks
 # Four jobs keep the whole run within the machine's memory. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv. The views are built first, because the sign-off
-# compares the committed abstract and timing models with them.
+# compares the committed abstract and timing models with them. Both designs are
+# judged even when the first fails, and the run fails if either does.
 SIGNOFF_FLAGS :=
+ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-eco
 signoff: $(LAYOUT_DIR)/6_final.gds
-	$(MAKE) --no-print-directory views
-	signoff run signoff/ul_cwm.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/ul_cwm.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_DIR)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run signoff/ul_cwm_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan check-counters check-match check-list eqcheck clock-report gray-report worst-paths
 

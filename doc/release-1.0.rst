@@ -42,8 +42,10 @@ Open
   elastic buffer (design review H6).
 - Headers that each open a new context on every port are decided about one
   every 8 cycles, below line rate, and no bench case holds them (H10).
-- Eight mutants survive (1, 12, 22, 25; control 94, 98, 101, 105), with their
-  reasons in ``runs/r08_closing.rst``.
+- Eight mutants survive (1, 12, 22, 25; control 94, 98, 101, 105). Their
+  changes and reasons are in ``runs/r13_mutants.rst``, which answers 94, 98,
+  101 and 105 after the release (an earlier version of this note cited run
+  8's record, which does not name them).
 - Small margins: hold at FF +1.3 ps, ToD spread 125.2 ps against 150 ps.
 - Figures that rest on an SRAM are estimates, since the SRAM views are
   typical only.
