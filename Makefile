@@ -49,10 +49,12 @@ picture: $(LAYOUT_DIR)/ul_cwm_place.png
 
 # Rewrite a stamp only when the content of its inputs changes
 # Stages depend on these stamps, so a rewritten file with the same bytes redoes nothing.
+# Each make process writes its own temporary file, since the lanes of CI check
+# the same stamps at once.
 define update_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # Time a stage into the stage log

@@ -350,14 +350,12 @@ def main():
           f"{len(changed)} of {len(new_ends)} endpoints changed ({outside} outside the units, "
           f"{same} in the units unchanged gate for gate)")
 
-    # Nets of the frozen design by signature, where the layout still has them
-    layout_nets = set(layout.driver) | layout.inputs
+    # Copy the changed cones whole, down to registers, macros and ports
+    # A gate's net of the frozen netlist is not reused even where the layout
+    # still has its name: timing repair rebuilds cones in place, and a net so
+    # named can then carry another function. Reusing them made the final
+    # netlist differ from the RTL at a buffer's read address.
     reuse = {}
-    for net in old.driver:
-        if net in layout_nets:
-            reuse.setdefault(old_cones.signature(net), net)
-
-    # Copy the changed cones, reusing every net that the layout has
     cells = {}
     nets = {}
     counter = [0]
