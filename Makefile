@@ -346,18 +346,19 @@ signoff-layout: $(LAYOUT_DIR)/6_final.odb
 	signoff run signoff/ul_cwm.toml --only routing,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-layout
 
 # Whole sign-off of the rebuilt level and of its ECO, each with its own checks
-# Four jobs keep the whole run within the machine's memory. SIGNOFF_FLAGS=--record
+# Four jobs (SIGNOFF_FULL_JOBS) keep the whole run within the machine's memory. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv. The views are built first, because the sign-off
 # compares the committed abstract and timing models with them. Both designs are
 # judged even when the first fails, and the run fails if either does.
 SIGNOFF_FLAGS :=
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+SIGNOFF_FULL_JOBS := 4
 
 .PHONY: signoff-eco
 signoff: $(LAYOUT_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/ul_cwm.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/ul_cwm.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
@@ -365,7 +366,7 @@ signoff: $(LAYOUT_DIR)/6_final.gds
 signoff-eco: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_DIR)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
-	signoff run signoff/ul_cwm_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
+	signoff run signoff/ul_cwm_eco.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
