@@ -122,7 +122,9 @@ The synthesized netlist of the pipelined header path had 125,096 cells (run
 07), on the corrected plan and within the ceiling, which the sign-off
 ``size`` check holds. With the small-drive cells allowed in synthesis
 (Floorplan), many register inverters fold into the inverting gates that
-follow them, and the same RTL maps to 120,000 cells (run 09).
+follow them, and the same RTL maps to 120,000 cells (run 09). The
+read-ahead of release 1.1 drops the parking, queue and skid registers (2,448
+register bits net), and the patched RTL maps to 113,172 cells (run 12).
 
 Resets
 ------

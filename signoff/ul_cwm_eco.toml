@@ -118,6 +118,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after placement"
 
+# Goals
+# The throughput goal (at least 446 M PRB/s) and the die area goal (at most
+# 68,410 um2) come with the included limits and hold here as for 1.0. The
+# write-back latency (at most 7 core cycles) is no figure of this command,
+# since its bench may not look inside the design: make eco-check-writeback
+# measures it on the patched RTL among the own checks.
+
 # The frozen layout of release 1.0, as its DEF, which sign-off's own reader takes
 # Only the block's outside is kept: the ECO changes the port readers' logic,
 # places their new cells among the old ones and routes the nets it touched.
