@@ -363,13 +363,6 @@ signoff: $(LAYOUT_DIR)/6_final.gds
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-signoff-eco: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_DIR)/design.json
-	@status=0; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	signoff run signoff/ul_cwm_eco.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
 OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan check-counters check-match check-list eqcheck clock-report gray-report worst-paths
 
 .PHONY: own-checks
@@ -631,3 +624,13 @@ eco-signoff-layout: $(ECO_LAYOUT_DIR)/6_final.odb
 
 # The ECO's own checks follow its layout in one lane of CI
 $(call ci_chain,eco-layout $(CI_ECO_CHECKS))
+
+# Whole sign-off of the ECO, with its views and own checks
+# It stands after the ECO's folders are named, because make reads a rule's
+# prerequisites where the rule stands.
+signoff-eco: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_DIR)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run signoff/ul_cwm_eco.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
