@@ -155,7 +155,8 @@ Mutant  Change                                                              Reas
 
 The reasons of mutants 1, 12, 22 and 25 were given in the README of release
 1.0; the README and the release note cited run 8's record for them, which
-does not name them, and are corrected. In release 1.1 the port reader and the
-buffer read side are those of the patch, so mutants 101 and 105, which are
-drawn in the 1.0 RTL, do not exist there; the ECO's own mutant run draws
-afresh from the patched RTL.
+does not name them, and are corrected. The patch of release 1.1 keeps
+the read side's reset term and the context list, and the ECO's own mutant
+run (run 16) draws the same changes there: 94, 101 (``eb_read.sv:90``) and
+105 (``port_reader.sv:849``) survive in the patched RTL for the same
+reasons, with 1, 12, 21 (the counter's top, 22 here) and 25.
