@@ -11,10 +11,13 @@ page gives what you need to place, connect, time and power it. What the
 block does at its ports is given in the interface of ul_cwm, and how it is
 built in the specification of ul_cwm.
 
-Figures on this page belong to run 10, the closing sign-off of commit
-90f6372, and to the project's own reports on its layout. They are kept in
-the tables of the last section, so that a later run can renew them in one
-place.
+This page describes release 1.1, the functional ECO of release 1.0 in which
+the port readers read their buffers ahead by address. The ECO changed no
+port, pin or outline, so the abstract is the same for both releases, and
+only the timing models and the figures differ. Figures on this page belong
+to run 16, the closing sign-off of commit b759879, and to the project's own
+reports on the ECO's layout. They are kept in the tables of the last
+section, so that a later run can renew them in one place.
 
 Placing the block
 -----------------
@@ -257,14 +260,14 @@ so the first two VSS columns are 37.8 um apart.
 
 The grid inside the block (specification of ul_cwm, Floorplan, Power grid)
 carries the current from these straps to the cells. The static drop of the
-block, 2.85% on VDD and 2.46% on VSS against a limit of 3% per rail (run
-10), rests
-on the power of the bench's sustained line-rate workload, with the SRAMs at
-6 mW for each 256x256 bank and 2 mW for each other SRAM. Note that the drops
-of the block and of your grid add. With bumps placed as above, directly on
-the block's straps, the block leaves 0.15% of a 3% chip limit for the path
-from the bumps to its pins. If your bumps or straps feed the block in another
-pattern, the block's drop must be computed again with your feed.
+block, 2.65% on VDD and 2.35% on VSS against a limit of 3% per rail (run 16;
+2.85% and 2.46% in release 1.0), rests on the power of the bench's sustained
+line-rate workload, with the SRAMs at 6 mW for each 256x256 bank and 2 mW for
+each other SRAM. Note that the drops of the block and of your grid add. With
+bumps placed as above, directly on the block's straps, the block leaves 0.35%
+of a 3% chip limit (0.15% in release 1.0) for the path from the bumps to its
+pins. If your bumps or straps feed the block in another pattern, the block's
+drop must be computed again with your feed.
 
 Scan
 ----
@@ -273,15 +276,16 @@ The block has ten scan chains, one group per clock domain, so no chain
 crosses a clock and no lockup latch is needed. Every scan flop is an
 ``SDFHx1`` cell, whose only output is QN, so each flop passes its bit on
 inverted. A chain of odd length delivers its bits inverted at
-``scan_out``, and one of even length as they were shifted in: in run 10
-chain 4 is even and every other chain is odd. The synchronizer and reset
+``scan_out``, and one of even length as they were shifted in: in release
+1.1 chain 4 is even and every other chain is odd. The synchronizer and reset
 synchronizer flops (336 of them) are on no chain. Each ``scan_out`` is ANDed with ``scan_en``
 inside the block, so it is 0 in functional mode.
 
 =====  ==========  =========================  ===============================
-Chain  Clock       Pins                       Flops (run 10)
+Chain  Clock       Pins                       Flops (run 16)
 =====  ==========  =========================  ===============================
-0-4    core_clk    north, centre group        5,661 each for 0-3, 5,660 for 4
+0-4    core_clk    north, centre group        5,661 each for 0-2, 5,197 for
+                                              3, 3,676 for 4
 5-8    rx_clk0-3   south, at port N's site    503 each
 9      tod_clk     east                       21
 =====  ==========  =========================  ===============================
@@ -292,7 +296,7 @@ phase, because the shift constraints time ``scan_in``, ``scan_out`` and
 ``scan_en`` with 2.0 ns of input and output delay against those clocks. In
 functional mode tie ``scan_en`` to 0.
 
-``scan_en`` has a buffer tree to the 30,337 scan flops and the 14 clock
+``scan_en`` has a buffer tree to the 27,889 scan flops and the 14 clock
 gates. Both modes hold it constant, so the sign-off does not time its
 changes. A query of the routed layout with that constant removed gives at
 most 2.1 ns from the ``scan_en`` pin to the last scan enable pin at SS (see
@@ -303,10 +307,11 @@ same 5.0 ns.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into the layout
-folder's ``views/`` (``build/layout/views`` by default) from the routed
-database, and ``make update-views`` copies the abstract and the two timing
-models into the repository's ``views/``. The abstract, the timing models and
+``make eco-views`` writes the views of release 1.1 into
+``build/eco/layout/views`` from the ECO's routed database, and ``make
+update-eco-views`` copies the abstract and the two timing models into the
+repository's ``views/eco/``. ``make views`` and ``make update-views`` do the
+same for release 1.0 into ``views/``. The abstract, the timing models and
 the constraints name their generator in their first line.
 
 =======================  ======================  ==========================================
@@ -356,12 +361,11 @@ Known limits and open items
 
 - The SRAM views are typical only (see Hand-off views), so every path through
   an SRAM, and every figure that rests on one, is an estimate at both corners.
-- A parked PRB is written back later than 7 core cycles after it leaves its
-  elastic buffer, and headers that each open a new context on every port
-  are decided below line rate. The behaviour at the ports is as the
+- Headers that each open a new context on every port are decided below line
+  rate (about one every 9 core cycles). The behaviour at the ports is as the
   interface of ul_cwm gives it.
-- Hold at FF has +1.3 ps of slack in the sign-off, and the ToD spread is
-  125.2 ps against 150 ps: small margins for a change of the block's
+- Hold at FF has +2.7 ps of slack in the sign-off, and the ToD spread is
+  126.5 ps against 150 ps: small margins for a change of the block's
   surroundings that the block's own timing does not see.
 
 The README's Status lists every open item.
@@ -369,36 +373,37 @@ The README's Status lists every open item.
 Figures
 -------
 
-The sign-off figures, the clock tree and Gray bus tables are run 10's
-(commit 90f6372): the sign-off command's report and the project's clock tree
-and Gray bus reports on that run's routed layout. Figures marked as queries
-come from timing sessions of run 06's rebuild, outside the block's reports,
-and were not taken again.
+The sign-off figures, the clock tree and Gray bus tables are those of
+release 1.1 in run 16 (commit 3496225): the sign-off command's report of
+``signoff/ul_cwm_eco.toml`` and the project's clock tree and Gray bus
+reports on the ECO's routed layout. Release 1.0's figures are in run 10's
+and run 16's records. Figures marked as queries come from timing sessions of
+run 06's rebuild, outside the block's reports, and were not taken again.
 
-Sign-off of run 10:
+Sign-off of run 16, release 1.1:
 
 ======================================  ==============================================
-Figure                                  Run 10
+Figure                                  Run 16
 ======================================  ==============================================
 Outline (die), core                     229.50 x 298.08 um, 225.18 x 293.76 um
-Setup and hold slack, all modes         +17.3 ps (functional, SS), +1.3 ps (FF)
-Workload power, at 0.7 V                191.5 mW
-Static drop                             2.85% VDD (19.9 mV), 2.46% VSS
+Setup and hold slack, all modes         +11.1 ps (functional, SS), +2.7 ps (FF)
+Workload power, at 0.7 V                185.3 mW
+Static drop                             2.65% VDD (18.5 mV), 2.35% VSS
 Throughput of the sustained workload    446.27 M PRB/s
 ======================================  ==============================================
 
-Clock trees, from the clock tree report of run 10 at SS and FF with
+Clock trees, from the clock tree report of run 16 at SS and FF with
 extracted parasitics:
 
 =========  ===============  ===============  ============  ============
 Clock      Insertion SS ps  Insertion FF ps  Skew SS ps    Skew FF ps
 =========  ===============  ===============  ============  ============
-core_clk   330.5            228.1            44.1          40.4
-rx_clk0    125.6            84.6             12.8          8.2
-rx_clk1    124.2            87.7             16.1          15.5
-rx_clk2    119.9            82.8             16.0          16.1
-rx_clk3    123.8            84.4             14.2          10.5
-tod_clk    108.4            70.3             1.6           1.8
+core_clk   327.8            225.7            52.9          40.6
+rx_clk0    125.8            84.7             12.9          8.2
+rx_clk1    123.8            87.2             15.6          15.1
+rx_clk2    122.0            84.0             16.2          16.3
+rx_clk3    125.0            85.3             14.3          10.6
+tod_clk    107.9            69.9             1.6           1.7
 =========  ===============  ===============  ============  ============
 
 Clock pins, with ``BUFx4_ASAP7_75t_L`` driving each pin and the extracted
@@ -415,36 +420,36 @@ rx_clk3    10.2          41.4          21.6
 tod_clk    6.6           29.2          15.7
 =========  ============  ============  ============
 
-Gray buses, from the Gray bus report of run 10. Delay is that of the
+Gray buses, from the Gray bus report of run 16. Delay is that of the
 latest bit, and spread the difference between the bits of one bus:
 
 ======  ==========  ========  ============  ===========  ============
 Bus     Limit ps    Bits      Delay SS ps   Spread SS    Spread FF
 ======  ==========  ========  ============  ===========  ============
-wptr0   1000        7         155.7         43.4         19.1
-wptr1   1000        7         172.2         59.1         24.6
-wptr2   1000        7         147.8         32.2         13.8
-wptr3   1000        7         199.2         83.9         34.3
-rptr0   700         7         160.7         48.2         20.8
-rptr1   700         7         179.0         63.0         25.8
-rptr2   700         7         141.0         28.0         14.8
-rptr3   700         7         139.3         27.5         13.7
-tod     1000        80        306.3         125.2        53.3
+wptr0   1000        7         155.0         42.9         19.1
+wptr1   1000        7         173.1         58.8         24.5
+wptr2   1000        7         149.2         31.5         13.4
+wptr3   1000        7         203.3         87.2         35.5
+rptr0   700         7         146.3         39.7         17.8
+rptr1   700         7         173.0         66.0         27.0
+rptr2   700         7         136.4         35.4         17.5
+rptr3   700         7         131.8         25.1         12.8
+tod     1000        80        305.7         126.5        55.1
 ======  ==========  ========  ============  ===========  ============
 
-Timing models written by ``make views`` from run 10's layout (``views/``,
-which the sign-off's ``rebuilt`` check compared), with the tree delays at
-zero input slew:
+Timing models written by ``make eco-views`` from run 16's ECO layout
+(``views/eco/``, which the sign-off's ``rebuilt`` check compared), with the
+tree delays at zero input slew:
 
 ======  ============  ==================  ==================
 Corner  Clock         Minimum period ps   Tree delay ps
 ======  ============  ==================  ==================
-SS      core_clk      700.6               253.6-305.6
-SS      rx_clk0-3     1558.1-1835.9       70.5-93.9
-SS      tod_clk       810.4               66.9-70.7
-FF      core_clk      516.6               168.6-212.9
-FF      rx_clk0-3     786.0-952.2         51.0-73.6
-FF      tod_clk       445.7               51.2-54.4
+SS      core_clk      705.7               246.1-303.0
+SS      rx_clk0-3     1557.9-1838.4       71.2-93.2
+SS      tod_clk       823.8               66.5-70.3
+FF      core_clk      528.1               167.9-210.6
+FF      rx_clk0-3     785.9-954.4         51.6-73.1
+FF      tod_clk       456.4               50.9-54.1
 ======  ============  ==================  ==================
 
 From ``scan_en`` to the scan enable pins, with the shift constraints and
