@@ -100,13 +100,27 @@ The sign-off's frozen check counted 17,601 cells added, 23,821 removed,
 larger than the 14,373 nets whose wires the ECO took off, because the router
 moves neighbouring wires to make room.
 
+Equivalence of the final netlist
+--------------------------------
+
+The equivalence check of trial D's final netlist stopped with no answer after
+1,105 s: "the designs differ from some power-up, but no difference was found
+after a reset". Run again with the six resets named and held for four ticks,
+it found a difference at port 0's buffer read address in the second frame.
+The ECO had reused every net of the frozen netlist whose cone was the same
+gate for gate and whose name the layout still had (7,542 connections). Timing
+repair rebuilds cones in place in the layout, so a net of that name can carry
+another function there. With the cones copied whole down to registers,
+macros and ports (commit 49bba5b; 17,450 cells to add against 15,404), the
+final netlist of a new trial was proved equivalent to the patched RTL in
+30 s, and its flow report gave setup +3.3 ps and hold +6.8 ps. That layout is
+run 16's ECO. The figures in the table above are trial D's and were not
+taken again for the new trial before run 16.
+
 Not settled here
 ----------------
 
-The equivalence check of the final ECO netlist stopped with "the designs
-differ from some power-up, but no difference was found after a reset". The
-final netlist keeps 1.0's cones outside the changed units and takes the
-patched synthesis' cones inside them, so registers are not paired one to one
-as in 1.0's own final netlist. The utilization figure above is of the final
-layout (cells over the core), not the floorplan check's figure at the start
-of placement, which the ECO does not have.
+The utilization figure above is of the final layout (cells over the core),
+not the floorplan check's figure at the start of placement, which the ECO
+does not have. Trial D's equivalence and own checks were not run again after
+the change of the cones; run 16 ran them on the new layout.

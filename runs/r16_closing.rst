@@ -65,6 +65,7 @@ Synthesized cells (sign-off size)   120,000             113,157
 Standard cells, final layout        132,089             126,094
 Standard-cell area, final           20,002 um2          18,683 um2
 Utilization, final layout           67.47%              65.48%
+Hold cells (flow's count)           633                 665
 Cells added / removed (frozen)      n/a                 19,721 / 25,716
 Cells resized / moved (frozen)      n/a                 4,301 / 1,154
 Nets rerouted (frozen)              n/a                 67,082
