@@ -18,10 +18,21 @@ Run    Stage reached  Commit                  WNS ps    TNS ns       Hold ps  Ov
 09     routing        170e06f..3af3119        +8.4      0            +6.7     25 (grt)  0 (rt)  44,346
 10     sign-off       90f6372                 +17.3     0            +1.3     25 (grt)  0      44,346
 11     release        90f6372                 +17.3     0            +1.3     25 (grt)  0      44,346
+12     RTL            0ce1d3a, 86dd0d0        n/a       n/a          n/a      n/a       n/a    n/a
+13     bench          c060083 + fcad296 case  n/a       n/a          n/a      n/a       n/a    n/a
+14     ECO, routing   ad29996..adb0045        +15.1     0            +1.1     229 (grt) 0      43,021
+15     CI             3496225                 n/a       n/a          n/a      n/a       n/a    n/a
+16     sign-off, 1.0  b759879                 +17.3     0            +1.3     25 (grt)  0      44,346
+16     sign-off, ECO  3496225                 +11.1     0            +2.7     385 (grt) 0      43,027
+17     release, ECO   3496225                 +11.1     0            +2.7     385 (grt) 0      43,027
 =====  =============  ======================  ========  ===========  =======  ========  =====  ==========
 
 Run 01 is at 48 contexts, run 02 at 12. Run 09's figures are the flow's
 own, after the routed ECO, of its last trial (0 (rt): no router violation);
 run 10's slack is the sign-off's, and its global route overflow that of
 the flow's global routing, which detailed routing cleared. Area counts standard cells and the
-15 macros (24,344 um2 of them).
+15 macros (24,344 um2 of them). Runs 12 and 13 ran the bench, the write-back
+check and the mutant check on RTL. Run 14's figures are the sign-off's
+layout checks of its last trial before the cones were copied whole, and run
+16's ECO row those of the final ECO; its overflow is that of the ECO's global
+route over the whole design, which detailed routing cleared.
