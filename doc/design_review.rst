@@ -297,7 +297,9 @@ parked. The change was reviewed in the same way before its RTL.
        while a new context takes about 9.
      - Stated in the specification as a limit: one new context every 8 cycles
        or more; headers beyond that wait in the buffer. Listed as open.
-     - not run at that rate
+     - ``linerate_new`` (the traffic at 3.79 core cycles a header): on the
+       release 1.1 RTL with 12 contexts no frame is lost, because the table
+       admits 192 of the 2,048 headers and drops the rest as ``DROP_TABLE``
    * - H11
      - medium
      - An admit also sets the joined, outstanding and, for a correction
@@ -464,23 +466,29 @@ run checks them.
      - The zero fill after an error or overflow is parsed as a section header
        (sectionId 0, 273 PRBs) and requested, so an errored packet leaves for
        a section that no RU sent.
-     - Not changed: release 1.0 parses the fill in the same way, and the ECO
-       changes only the reader's reads. Listed as open.
-     - ``errors`` (the errored flag); no run checks for the extra packet
+     - Release 1.2: every unit not received whole is written as 0x000C_0000,
+       which ends the frame's sections where a header is read (specification,
+       Fill).
+     - assertion that no request carries the fill unit; ``errors`` (the
+       fill in a cut PRB); no bench run cuts a frame at a header
    * - A7
      - medium
      - A full buffer at a frame's descriptor leaves the parser's behaviour
        unstated, and a zero descriptor would lose frame alignment.
-     - Not changed: the parser is as in release 1.0. Listed as open.
-     - ``buffer_fill``
+     - Release 1.2: no fault in alignment. A full buffer at the descriptor
+       drops the frame whole and counts it lost, W is never 0, and a
+       descriptor is read only after a status. Now specified.
+     - assertion that no descriptor read has W = 0; ``buffer_fill``
    * - A8
      - medium
      - A port reset empties complete frames waiting behind the reader's
        frame, and no counter counts them; a frame cut before its descriptor
        is lost uncounted too.
-     - Not changed: release 1.0 empties the buffer in the same way. Listed
-       as open.
-     - ``resets``
+     - Release 1.2: a walk of the descriptors during the hold counts every
+       removed frame in PORTn_RESET_FLUSHED, and a frame cut before its
+       descriptor goes to PORTn_DROPPED through the next status (specification,
+       Flush walk).
+     - ``resets`` (the reader's frame); no bench run leaves frames behind it
    * - A9
      - low
      - A reset in the middle of a dropped section's PRB count leaves

@@ -145,9 +145,18 @@ no PRB fits is not requested). A frame carries at
 most 32 sections; further sections are skipped.
 
 A frame shorter than its payload size says, or one in which the buffer ran
-full, is completed with zero bytes up to its payload size, and its status is
-bad. A frame that starts while those zero bytes are still being written is
-dropped whole and counted in ``PORTn_DROPPED``. Bytes past the payload size are ignored and make the status bad. A
+full, is completed up to its payload size with the fill unit 0x000C_0000, and
+its status is bad. Every 4-byte unit of the sections that did not arrive
+whole is replaced by the fill unit, the last partial unit of a short frame
+included. A section header position that holds the fill unit ends the
+frame's sections: no section is requested or counted from the fill. The
+PRBs of a section whose header arrived whole are combined as before, those
+in the fill with the fill's bytes (exponent 0; as a PRB the unit reads 0x00,
+0x0C, 0x00, 0x00). A section header of 0x000C_0000 sent by an RU ends the
+sections in the same way and is not counted as skipped. A frame that starts
+while the fill is still being written is dropped whole and counted in
+``PORTn_DROPPED``. A frame whose descriptor finds the port's buffer full is
+dropped whole and counted in ``PORTn_DROPPED`` too. Bytes past the payload size are ignored and make the status bad. A
 frame with ``rxN_err`` on its last word has a bad status. The PRBs of a frame
 with a bad status are combined all the same, because most of them are added
 before its end is seen; every section that the frame touched is released
@@ -159,9 +168,9 @@ value m * 2^min(e, 7). An exponent above 7 is taken as 7 and counted
 (``EXPONENT_CLAMPED``). Sums of the four RUs therefore fit 18 bits.
 
 While a port or the core is in reset or in the memory sweep that follows the
-core reset, the port takes no frame: words on ``rxN_*`` are ignored, and a
-frame that was cut by the reset is lost and counted at the next status
-(``PORTn_DROPPED``).
+core reset, the port takes no frame, and words on ``rxN_*`` are ignored. The
+frames that a port reset cuts or empties from the buffer are counted as the
+Resets section below states.
 
 Combining
 ---------
@@ -228,7 +237,10 @@ After its release a context stays closed until its deadline plus
 ``CORR_HORIZON``, so that late headers find it; then it is free. When a new
 context finds no free entry, it takes the closed entry with the lowest
 index, so closed contexts never block a section. A context that is being
-released is never taken. A late header whose closed
+released is never taken. A context released at its deadline while a port's
+frame status was still outstanding stays closed, and is neither taken nor
+freed, until that port's commit is in, so that a late commit never reaches a
+later context of the same entry. A late header whose closed
 context was taken so is classified as if no context had the key. A correction
 context is free at once after its release.
 
@@ -366,7 +378,8 @@ Address    Name                      Counts
 0x0110+N4  PORTn_FRAMES_BAD          frames with a bad status
 0x0120+N4  PORTn_MALFORMED           frames dropped as malformed
 0x0130+N4  PORTn_NO_TIME             frames dropped for lack of a valid time
-0x0140+N4  PORTn_DROPPED             frames lost to a full buffer or a reset
+0x0140+N4  PORTn_DROPPED             frames lost to a full buffer, or cut by a port
+                                     reset before the port took them (see Resets)
 0x0150+N4  PORTn_SECTIONS_SKIPPED    sections skipped
 0x0160+N4  PORTn_PRBS_COMBINED       PRBs handed to the combiner, duplicates included
 0x0170+N4  PORTn_PRBS_DROPPED        PRBs of dropped or skipped sections
@@ -389,6 +402,8 @@ Address    Name                      Counts
 0x01C0     CFG_ERRORS                configuration packets in error
 0x01C4     STALE_COMMITS             frame ends whose context was freed or reopened
 0x01C8     FOREIGN_TAG               PRBs that met a slot owned by another context
+0x01D0+N4  PORTn_RESET_FLUSHED       frames that a port reset removed from the
+                                     buffer after the port had taken them
 =========  ========================  ==================================================
 
 Two writers of one register
@@ -428,12 +443,15 @@ the others run. Every clock must run while its reset is asserted.
 Reset              Effect
 =================  ==========================================================
 ``rx_rst_nN``      Port N drops its frame in progress and its buffer is emptied
-                   on both sides. The contexts that the frame touched are
-                   flagged errored and wait for their deadline as usual for the
-                   port's share. The port resumes at the next start of frame
-                   after the reset and its buffer handshake end, which is
-                   at most 16 ``rx_clkN`` cycles after ``rx_rst_nN`` rises;
-                   a frame that starts earlier is ignored and not counted.
+                   on both sides. The contexts that the frame being read
+                   touched are flagged errored and wait for their deadline as
+                   usual for the port's share. The port resumes at the next
+                   start of frame after the reset and its buffer handshake
+                   end, which is at most 16 ``rx_clkN`` cycles after
+                   ``rx_rst_nN`` rises; a frame that starts earlier is ignored
+                   and not counted. With n frames in the buffer behind the
+                   one being read the end can come 3n core cycles later.
+                   See the table below for the counts.
 ``core_rst_n``     All contexts, sums, counters, registers and statistics are
                    lost. Every port empties its buffer and drops incoming frames,
                    ``cfg_ready`` and ``odu_valid`` are 0. After the release the
@@ -450,3 +468,31 @@ Reset              Effect
 
 A configuration packet or an RU frame that starts in the first cycle after a
 reset and its handshake end is taken normally.
+
+A port reset counts every frame that it affects exactly once. A frame has
+started once the port has sampled its first word, and the last word that the
+port samples before a reset is the one at the first ``rx_clkN`` edge at which
+``rx_rst_nN`` is low. The port takes a frame when it writes the frame's
+descriptor into its buffer, at the second ``rx_clkN`` edge after the one at
+which it sampled the frame's fourth word, and its last write before a reset
+is also made at that first edge. A frame whose fourth word was sampled at
+least two edges before it has therefore been taken.
+
+=============================================  ================================
+Frame at the port reset                        Counted in
+=============================================  ================================
+started, not yet taken by the port             ``PORTn_DROPPED``, at the next
+                                               frame status of the port
+taken, its frame status not yet read by the    ``PORTn_RESET_FLUSHED``, at once
+block (the frame being read, and every frame
+waiting behind it, complete or not)
+status read before the reset                   ``PORTn_FRAMES_GOOD`` or
+                                               ``PORTn_FRAMES_BAD``
+dropped whole before the reset, whose count    not counted
+had not yet reached a frame status that the
+block read
+=============================================  ================================
+
+Only the frame being read has added PRBs to contexts, and only its contexts
+are flagged errored. The frames behind it added nothing. A core reset counts
+none of the frames that it cuts, since every counter restarts.

@@ -159,8 +159,14 @@ Each side X of a buffer (the other side is Y) keeps two registered levels:
     it sees ``sync(Y.hold)``, and then clears it.
 
 X leaves ``hold`` once its reset is released, ``busy`` is 0 and
-``sync(Y.busy)`` is 0. Because a side clears its pointer only while the other
-side holds its synchronizer cleared, and leaves ``hold`` only after the other
+``sync(Y.busy)`` is 0. Two additions serve the flush walk of a port reset
+(see Port reader). The read side also stays in ``hold`` while the walk runs,
+and it reads the memory then. The write side, after a reset of its own, also
+stays in ``hold`` until ``sync(Y.hold)`` is 0, so it writes again only once
+the walk is over. In a port's hold the read side clears its synchronizer of
+the write pointer from the sixth cycle on, instead of from the first, which
+the write side's steady pointer allows. Because a side clears its pointer
+only while the other side holds its synchronizer cleared, and leaves ``hold`` only after the other
 side's pointer has been cleared, no pointer jump is ever sampled and both
 pointers are zero when traffic resumes, whatever the length of the reset
 pulse. The read side's reset is the core reset ANDed with the end of the
@@ -234,8 +240,9 @@ stream that starts on a word boundary:
    =======  =====================================================
 
 2. Exactly 4W bytes of sections, as received (4-byte section headers and
-   28-byte PRBs). If the frame ended early or the buffer ran full, the
-   missing bytes are zeros.
+   28-byte PRBs). Every 4-byte unit that the port did not receive whole,
+   because the frame ended early or the buffer ran full, is written as the
+   fill unit 0x000C_0000 (see Fill).
 3. A 4-byte frame status:
 
    =======  ======================================================
@@ -261,9 +268,41 @@ cycle and always has a spare cycle per frame.
 The parser removes the header bytes with a fixed byte rotation chosen per
 frame (2 or 6 bytes, with or without VLAN). If the buffer is full when a word
 is due, the parser stops writing the frame's bytes, sets the overflow bit,
-and after the frame's end writes zero words until 4W bytes are complete, then
+and after the frame's end writes fill words until 4W bytes are complete, then
 the status. Frames that start while it pads are dropped whole and counted in
 the next status. The drop counts stop at 255.
+
+If the buffer is full when a frame's descriptor is due, the parser writes
+nothing of the frame and counts it in the lost field of the next status. A
+frame is therefore either in the buffer from its descriptor on, or not at
+all, and the parser never writes W = 0, because a payload below 12 bytes is
+malformed. The reader reads a descriptor only in the word after a status, or
+at word 0 after a hold, so neither fill nor padding is ever read as a
+descriptor.
+
+Fill
+~~~~
+
+Every section unit from the first one that did not reach the buffer whole,
+because the frame ended or a word met a full buffer, up to unit W - 1, is
+written as 0x000C_0000. This is the unit that a cut header, a cut PRB and a
+lost word all become. The partial unit at the end of a short frame is included, so
+its received bytes are replaced too. Read as a header, the fill unit has rb
+and symInc set, so no reader rule could request it. Read as PRB bytes it has
+an exponent of 0 and small mantissas.
+
+The reader takes a section header equal to 0x000C_0000 as the start of the
+fill. It ends the frame's sections there and passes the units up to the
+status one a cycle, without a request and without counting a skipped section
+or dropped PRBs. A section whose header was received whole is handled as
+before, and its PRBs that lie in the fill are combined with the fill's bytes
+(the frame's status is bad, so its contexts are released errored). Zeros
+could not serve as fill, because an all-zero header is a legal header of 273
+PRBs that can fit in a long frame.
+
+A header of 0x000C_0000 sent by an RU is taken as fill in the same way. It
+would have been skipped, and it now ends the frame's sections without being
+counted.
 
 Port reader
 -----------
@@ -300,18 +339,30 @@ hub dropped while its PRBs are counted. Results return in request order. Once
 the oldest section's result is in, the reader reads that section's PRBs from
 the buffer as the walk passes them, four words a PRB at most, so no read
 reaches past the write pointer. It reads the first words of a PRB into an assembly register
-while the slot map word is read, and reads the PRB's last word only in a cycle
-in which the slot is known and the PRB register will take the word at the next
-edge. The last word therefore goes from the buffer's output straight into the
-PRB register, so every PRB that the combiner's arbiter takes in the cycle after
-it enters the input register is written at E7, seven cycles after its last word
-was read (see Combiner). A PRB that waits at the arbiter, because its bank pair
-is busy or another port's PRB or a release operation goes first, waits for the
-banks, and the specification counts that wait as a bank conflict. An admitted section's PRBs
+while the slot map word is read, and the PRB's last word only when the
+combiner's arbiter has granted the PRB its turn. An admitted section's PRBs
 go to the combiner as ``prb_t``: the context, the slot, the exponent and the
 216 mantissa bits, with ``last`` on the section's last PRB. The PRBs of a
 section that the hub drops are not read, and are counted as dropped, one a
 cycle.
+
+The reader asks for that turn (``prb_ask``, with the bank pair ``prb_pair``,
+which is the low two bits of the slot) three cycles before it can read the
+last word. It asks once every word of the PRB is below the walk and the slot is
+known, or its slot map word is on its way, because the first words then take
+three cycles at most and the slot arrives in time. In the cycle after a
+last-word read it asks for the next PRB of the section, unless that PRB starts
+a new slot map word. The last word stays in the buffer until the grant
+(``prb_grant``) arrives, and the reader reads it in that cycle. The word goes
+from the buffer's output straight into the PRB register at the next edge and
+on to an operation slot that the arbiter has already reserved, so every PRB is
+written at E7, seven cycles after its last word was read (see Combiner). A wait
+for the arbiter, whether for a bank pair, another port's PRB or a release
+operation, is spent with the word still in the buffer.
+
+A reader has one request open at a time. A grant that arrives in an abort is
+not used, and no section starts while a request is open, so that a late grant
+is never taken for another PRB.
 
 Header reads and PRB reads share the read port. A PRB read goes first, and the
 walk reads in any cycle that no PRB read takes. The walk moves only a pointer
@@ -345,7 +396,8 @@ once every section of the frame has been handed over, it sends one commit
 (``commit_t``: context, generation, PRB count, good) per entry to the hub and
 counts the frame. No header of the next frame is sent before these commits.
 ``busy[k]`` and ``busy_ctx[k]`` name the context of each admitted open
-section, from the admitting result until the combiner has taken its last PRB.
+section, from the admitting result until its last PRB has left the PRB
+register, which is after that PRB's grant.
 
 When its buffer's read side enters ``hold`` for a port reset, the reader
 drops the rest of the frame, whose PRBs are still in the buffer and are counted
@@ -353,6 +405,47 @@ by no PRB counter. It waits for the results of its open sections, adds the
 admitted ones to its list, sends a bad commit for every context in the list,
 clears ``busy``, and waits for the next descriptor. A core reset resets the
 reader with the hub, so no result is waited for then.
+
+Flush walk
+~~~~~~~~~~
+
+At a port reset the reader also counts the frames that the reset removes from
+the buffer, in ``PORTn_RESET_FLUSHED``. A frame counts once its descriptor is
+in the buffer: the reader's present frame (a descriptor read and its status
+not yet read), and every frame behind it, complete or cut. The count is made
+by a walk from descriptor to descriptor through the buffer, while the read
+side holds:
+
+1. At the rise of ``hold`` the reader notes where the next descriptor after
+   its present frame would start (from the walk pointer and the units left,
+   or the walk pointer itself between frames) and counts the present frame.
+   A status read in that cycle does not count the frame good or bad, so the
+   frame counts as flushed.
+2. The read side keeps its write-pointer synchronizer sampling for the first
+   five cycles of the hold, and the reader takes the write pointer of the
+   sixth cycle as the end of the walk. The write side stopped writing when it
+   entered ``hold``, one edge before its ``busy`` rose, and it keeps its
+   pointer steady until it sees the read side's ``hold``, at least two
+   rx_clkN edges (5.1 ns) later. The pointer taken reflects samples up to
+   three cycles after the rise, which covers the 1.0 ns bound of each bit and
+   a metastable sample, so it is the final pointer. The last sample is taken
+   3.5 ns after the rise, so no jump is sampled. This holds for a core period
+   of up to 1.0 ns; the bench runs at longer periods have no port reset.
+3. While a descriptor lies below that end, the reader reads it, counts one
+   frame, and moves W div 2 + 2 words on. One descriptor takes three core
+   cycles (the step, the read and the load), so that the RAM's data reaches
+   only registers. The read port is free for it, because the header walk and
+   the PRB reads stop in ``hold``.
+
+The read side stays in ``hold`` until the walk ends, and the write side waits
+for it (see Elastic buffer reset handshake), so no word that the walk reads
+is overwritten. The walk ends within 7 + 3n core cycles for n frames behind
+the reader's, at most about 100 cycles for 32 frames of two words. Only when
+that is longer than the handshake itself does it delay the port's resume. A frame that the port had begun to take but whose descriptor was not
+yet written is counted in ``PORTn_DROPPED`` through the lost field of the
+first status after the reset. Frames dropped whole before the reset, whose
+counts wait in the parser or in a status that the reset removes, are not
+counted.
 
 Release 1.0 read the buffer as a stream and parked a PRB read ahead of its
 section's result in one of two registers, so a parked PRB reached the PRB
@@ -386,6 +479,12 @@ R may stay at about 39. A frame's commits go out only after its last section
 has been handed over, so at a frame boundary the next frame's first section
 also waits for the commits, which raises the worst fill to about 34 words at
 two round trips of 47 cycles and 32 commits.
+
+These figures hold with a free arbiter. A request is timed so that the grant
+then arrives in the cycle in which the last word could first be read, which is
+the slot map word's arrival for a section's first PRB and four cycles after
+the previous PRB's last word for the others, so the grant adds no cycle. A wait
+at the arbiter keeps the PRB's words in the buffer for as long as it lasts.
 
 In the bench on the patched RTL (run 12) a probe of a local build saw 9 to
 17 words in use in the line-rate cases and at most 31 in any run, round trips
@@ -463,10 +562,11 @@ header behind it waits one cycle more. In the line-rate runs D is occupied
 1.1 to 1.6 cycles a header (one chunk every 16 one-PRB fragments), well
 inside the rates of Header rate, so the hub keeps up with shared-cell
 traffic, in which each context is opened once and joined by every expected
-port. A stream whose expected mask holds one port can open a context with
-every header. The hub then takes a header about every 9 cycles, and a faster
-stream of new contexts waits in the elastic buffers and is lost once they
-fill. No bench run holds such traffic.
+port. A header that opens a new context holds D for its reservation and the
+next header waits one cycle more, so the hub decides new contexts at about
+one every 10 cycles. With 12 entries the
+window table, not the hub, bounds such traffic (see New contexts at line
+rate below).
 
 Window table
 ~~~~~~~~~~~~
@@ -497,7 +597,9 @@ expired             1      deadline passed
 Each context has its own clock gate, enabled in a cycle in which any of its
 fields changes or the core reset is asserted. Several updates of one context
 in one cycle (a decide, commits from up to four readers, the expiry scan and
-a release step) are merged into one write of the entry.
+a release step) are merged into one write of the entry. The write of a new
+context wins over the rest, so a commit or a scan step of the entry's old
+context in that cycle is lost with that context.
 
 A commit whose generation differs from the context's, or which finds the
 context free, is counted as stale and ignored.
@@ -506,7 +608,8 @@ A context is ready for release when its state is open, no reader is busy on
 it, and either every expected port has counted at least S PRBs with nothing
 outstanding, or it has expired. The expiry scan visits one context a cycle and
 compares ``now`` with its deadline (open) or with its deadline plus the
-correction horizon (closed: then the context becomes free). While the time is
+correction horizon (closed: then the context becomes free, once no port's
+frame status is outstanding). While the time is
 invalid every open context counts as expired and every closed context becomes
 free. The hub offers the ready context with the lowest index to the release
 engine, passing its key, range, masks, chunk valid bits and flags (errored if
@@ -578,20 +681,96 @@ A probe of the buffer fill, added to a copy of the bench for run 07, saw at
 most 6 of the 64 words in use (``linerate_distinct``) and 1 word in the other
 cases, against 63 words and lost frames before the change.
 
+New contexts at line rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream whose expected RU mask holds one port opens a new context with every
+header when each of its sections has a key of its own. With one-PRB sections
+on all four ports such traffic brings a new context every 3.80 core cycles.
+Four parts of the block bound how much of it can be admitted.
+
+Context lifetime
+    A context is ready only once its RU is in, and an RU counts in only at the
+    status of the frame that carried its PRBs (see Port reader). The section
+    that comes i-th of a frame's 32 therefore holds its entry from its decide
+    until the frame's status arrives (32 - i) headers later and its commit is
+    sent, and then until the release engine has issued it. At 15.20 core
+    cycles a header a port, an entry is held for about 16 x 15.20 + 16 = 259
+    cycles on average before its release starts. Four ports at line rate
+    therefore hold about 4 x 259 / 15.20 = 68 contexts on average, and up to
+    128 just before their frames end.
+
+Window table
+    The table holds 12 contexts. The requirements' plan of 48 and the top of
+    the sizing range, 64, are also below 68.
+
+Release engine
+    Contexts are released one at a time, in about 20 core cycles for a
+    one-PRB context (interface, Combining), so at most one new context every
+    20 cycles can be released against one every 3.80 that arrives, and the
+    backlog of a sustained stream would grow by about 0.2 contexts a cycle.
+
+Chunk pool
+    Every new context reserves at least one chunk of 16 slots, and the pool
+    holds 64 chunks, fewer than the 68 contexts.
+
+Hub
+    A header that opens a context holds D for about 10 cycles (see Match
+    pipeline), while a header that finds no entry to take is dropped in its
+    decide cycle (``DROP_TABLE``).
+
+The traffic therefore does not fit the block, and no part alone can be
+changed to make it fit. What the block does is this. A new context is
+admitted whenever an entry is free or closed, and every other header is
+dropped and counted in ``DROP_TABLE``. Because a drop takes one decide
+cycle, and the reader passes a dropped section's PRB at one a cycle, the hub
+keeps up with the offered rate and no frame is lost. The admitted sections
+are combined and sent exactly. The bench case ``linerate_new`` sends this
+traffic, 16 frames of 32 sections on each port, and checks that no frame is
+lost, that every sum that leaves is right and that every header is admitted
+or counted in a drop counter:
+
+=======================================  ===========  ===========
+Figure of ``linerate_new``               Release 1.1  Release 1.2
+=======================================  ===========  ===========
+Headers sent                             2,048        2,048
+Hub, core cycles a header offered        3.79         3.79
+Headers admitted (``HEADERS_ADMITTED``)  192          192
+Headers dropped (``DROP_TABLE``)         1,856        1,856
+Frames lost                              0            0
+=======================================  ===========  ===========
+
+The 12 entries admit 12 headers in each round of four frames, one from each
+port, which is the bound that the context lifetime sets. A copy of the 1.1
+design built with 48 entries, outside the sign-off bench, lost all 64
+frames in the same case, because the table then admits new contexts faster
+than the hub decides them, and headers wait in the buffers until they fill.
+A block that carried this traffic would need about 130 context entries, a
+slot map shared by the sections of one symbol so that one-PRB sections do
+not each hold a chunk, a release engine that issues a context every 3.8
+cycles, and a hub that decides a new context in under 3.8 cycles. The first
+lies outside the sizing range that the requirements allow, and none of them
+can be made by an ECO on the routed layout, so the limit stays listed
+(design review H10).
+
 Combiner
 --------
 
 A PRB's path counts core_clk edges from the read edge of the PRB's last word
 at the buffer's read port (E0). In release 1.0 E0 was the reader's take of
-that word from a register behind the read port, two edges later.
+that word from a register behind the read port, two edges later. The
+combiner's arbiter decides each operation before that read:
 
 ====  =========================================================================
+E-1   grant register: the arbiter's choice of one operation among the readers'
+      requests and the release head
+E0    the granted reader reads the PRB's last word, in the cycle that its grant
+      arrives
 E1    port reader's PRB register: the last word straight from the buffer,
       the earlier words from the assembly register, slot computed
 E2    combiner input register of that port, at the end of the wire from the
       south port site
-E3    arbitration of the four input registers and the release engine into one
-      operation register, with the decompressed contribution
+E3    operation register, with the decompressed contribution
 E4    lane register: bank pair address and the lane's own copy of the
       operation
 E5    bank read edge
@@ -600,14 +779,29 @@ E6    add register: the read sum plus the contribution (or the forwarded
 E7    bank write edge
 ====  =========================================================================
 
-The contribution is written at E7 when the arbiter takes the PRB in the cycle
-after it enters the input register, within the 7 cycles that the
-requirements allow. E2 is the wire stage that the plan kept between the south
-band and the hub, and an assertion in the combiner checks the count. Lane k serves bank pair k: slot s is in pair s mod 4 at address
-s div 4, so consecutive PRBs of a section go to different pairs. The arbiter
-takes one operation a cycle and holds an operation whose read (E5) would meet
-a write (E7) on the same pair, so a pair takes at most two operations in four
-cycles when every PRB hits it, and the block one PRB a cycle otherwise.
+A reader's request passes its own request register and the combiner's request
+register at the end of the wire before the arbiter sees it, and the grant goes
+back over the wire in the cycle of the read, so the reader asks three cycles
+ahead. Every PRB is then written at E7, within the 7 cycles that the
+requirements allow, because its operation slot is reserved before its last
+word leaves the buffer. The input register holds a PRB for one cycle. E2 is
+the wire stage that the plan kept between the south band and the hub, and
+assertions in the combiner check the distance from the grant to the input
+register, the granted pair and the write at E7. Lane k serves bank pair k:
+slot s is in pair s mod 4 at address s div 4, so consecutive PRBs of a section
+go to different pairs.
+
+The arbiter grants one operation a cycle. It rotates its priority over the
+four readers, and it serves reader PRBs and release operations in turn when
+both wait, so neither starves. It holds an operation whose read (E5) would
+meet a write (E7) on the same pair. Every operation reaches the operation
+register four edges after its grant, so the write in question is that of the
+operation granted two cycles before, and the arbiter keeps the pairs of its
+last two grants for this check. A pair therefore takes at most two operations
+in four cycles when every PRB hits it, and the block one PRB a cycle
+otherwise. A request that is not granted at once waits with its PRB's last
+word in the buffer, for its pair, for another port's PRB or for a release
+operation.
 
 If the operation ahead on the same lane, one cycle earlier, wrote the same
 slot, its add register is forwarded to the adder input instead of the stale
@@ -621,8 +815,12 @@ PRB a duplicate (counted, dropped).
 
 A release operation takes the same path: it reads the slot, returns the sums
 and mask to the release engine (zeros if the tag is not the context's), and
-writes the empty tag at E6. The arbiter serves reader PRBs and release
-operations in turn when both wait.
+writes the empty tag at E6. A granted release passes four delay registers on
+its way to the operation register, so it keeps the distance from grant to
+operation register of a granted PRB. A reader keeps ``busy`` up until its
+section's last PRB has been granted and has left the PRB register, and the
+release engine takes a context only when no reader is busy on it, so a
+release operation is always granted after every PRB of its context.
 
 After the core reset the combiner writes the empty tag into all 256 addresses
 of the four pairs (256 cycles), then raises ``init_done``.
@@ -896,12 +1094,12 @@ Hazards and the bypasses that cover them
                                              reservation classifies again (Match pipeline)
 2    two adds to one slot in the              forwarding from the add register of the lane
      read-add-write window
-3    a read and a write on one pair in one   the arbiter holds the operation
-     cycle
+3    a read and a write on one pair in one   the arbiter holds the operation, before the
+     cycle                                   PRB's last word is read
 4    release against adds in flight          release starts only when no reader is busy on the
-                                             context, and a release operation waits while a
-                                             combiner input register holds a PRB of its
-                                             context; later headers go to a correction context
+                                             context, and a reader stays busy until its last
+                                             PRB is granted; later headers go to a correction
+                                             context
 5    two increments of one bin               forwarding in the statistics' read-modify-write
 6    a slot reused                           release writes the empty tag, the sweep clears all;
                                              the owner tag is checked at each add
@@ -931,7 +1129,10 @@ Signals                            Rule
 ``sm_gnt``, ``sm_rvalid``,         ``sm_gnt`` (one cycle). The word appears on the shared
 ``sm_rdata``                       ``sm_rdata`` in the cycle in which ``sm_rvalid`` of that
                                    requester is 1, a fixed number of cycles after the grant.
-``prb_*``                          Taken by the combiner's arbiter (E2).
+``prb_ask``, ``prb_pair``,         A reader raises ``prb_ask`` for one cycle with its PRB's
+``prb_grant``, ``prb_valid``,      pair and asks again only after its ``prb_grant`` (one
+``prb``                            cycle). ``prb_valid`` and ``prb`` follow two cycles after
+                                   the grant, for one cycle, unless the reader aborts.
 ``busy``, ``busy_ctx``             Levels, two for each reader, see Port reader.
 ``cm_*``                           One commit per context of a frame.
 ``rel_*``                          The hub offers a ready context; taking it makes the
@@ -940,7 +1141,7 @@ Signals                            Rule
 ``chunk_free_*``                   One returned chunk number a pulse.
 ``rel_done_*``                     The context's last operation has been issued.
 ``rop_*``, ``rdat_*``              Release operations are taken by the arbiter; each one's
-                                   ``rdat`` follows in order, at least five cycles later.
+                                   ``rdat`` follows in order, at least nine cycles later.
                                    The engine issues an operation only when it has room
                                    for its data.
 ``sec_*``, ``pd_*``                One header beat, then the section's PRB records, the last
@@ -970,8 +1171,8 @@ Data layouts on these ports:
   beat, so the release engine and the configuration leave them 0.
 - Port events map to the counters as follows: ``frame_good`` and
   ``frame_bad`` to FRAMES_GOOD and FRAMES_BAD, ``dropped_malformed`` to
-  MALFORMED, ``dropped_invalid_time`` to NO_TIME, ``dropped_overflow`` and
-  ``frame_truncated`` (a frame abandoned at a reset) to DROPPED,
+  MALFORMED, ``dropped_invalid_time`` to NO_TIME, ``dropped_overflow`` to DROPPED,
+  ``frame_flushed`` (a frame removed at a port reset) to RESET_FLUSHED,
   ``section_skipped`` to SECTIONS_SKIPPED, ``prb_combined`` and
   ``prb_dropped`` to PRBS_COMBINED and PRBS_DROPPED.
 
@@ -988,8 +1189,11 @@ Parser and reader
   payload size above 32,772 is malformed, because W has 13 bits.
 - A start of frame in the first four words of a frame restarts the parse and
   counts the fragment as malformed; later, inside a taken frame, it is data.
-- Words after a hold ends are ignored until the next start of frame. The
-  reader counts a frame cut by a hold as truncated.
+- Words after a hold ends are ignored until the next start of frame. A
+  frame whose first word the parser took before its own reset set ``hold``,
+  and whose descriptor was not written, is counted as lost in the next
+  status. A frame cut by a core reset is not counted, since the core's
+  counters restart.
 - A section whose PRBs run past W is requested with the PRBs that fit. A
   section header that does not fit ends the frame's sections. The range check
   against 273 uses the declared count.
