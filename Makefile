@@ -450,7 +450,7 @@ readme-picture:
 	/usr/bin/convert $(REPORT_DIR)/ul_cwm_routed_large.png -resize 480x -colors 64 runs/ul_cwm_routed.png
 
 # Functional ECO of release 1.0
-# The patches in eco/ change a copy of the RTL, which is synthesized with the
+# The read-ahead patch changes a copy of the RTL, which is synthesized with the
 # same script. The frozen netlist and the changed one are compared unit by unit,
 # and the changed cones are copied into the routed database of 1.0, which the
 # stages above rebuild.
@@ -458,7 +458,7 @@ ECO_DIR        := $(BUILD)/eco
 ECO_RTL_DIR    := $(ECO_DIR)/rtl
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES    := eco/read_ahead.patch
 ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/ul_cwm.v
 
