@@ -3,9 +3,12 @@
 
 import argparse
 import glob
+import gzip
 import hashlib
 import re
+import subprocess
 import sys
+import tempfile
 import threading
 
 sys.setrecursionlimit(1000000)
@@ -242,6 +245,231 @@ class Reach:
         return self.memo[net]
 
 
+# Read the logic function of every output pin from the Liberty files
+# Functions are kept by the cell's function name, since the drive strengths and
+# threshold voltages of one function share them.
+def read_functions(liberty_files):
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                match = re.match(r"\s*cell\s*\((\S+)\)", line)
+                if match:
+                    cell = without_threshold(match.group(1))
+                    continue
+                match = re.match(r"\s*pin\s*\((\S+)\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = python_function(match.group(1))
+    return functions
+
+
+def without_threshold(master):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+
+
+def python_function(text):
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    names = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)))
+    expression = re.sub(r"\b1\b", "mask", expression)
+    return eval(f"lambda mask, {', '.join(names) if names else '_'}: mask & ({expression})"), names
+
+
+class Values:
+    """Bit-parallel simulation of every net under random values of the cone leaves
+
+    A leaf takes the same values in every netlist, drawn from its name, so equal
+    values mean the same function of the registers, ports and macros, up to the
+    patterns drawn."""
+
+    def __init__(self, netlist, functions, width, bias=0):
+        self.netlist = netlist
+        self.functions = functions
+        self.width = width
+        self.bias = bias
+        self.mask = (1 << width) - 1
+        self.memo = {}
+
+    # Draw a leaf's patterns, with ones at 1/2^bias of them for a positive bias,
+    # and zeros so for a negative one
+    def random(self, text):
+        words = max(1, abs(self.bias))
+        drawn = hashlib.shake_128(text.encode()).digest(words * self.width // 8)
+        parts = [int.from_bytes(drawn[index * self.width // 8:(index + 1) * self.width // 8], "little")
+                 for index in range(words)]
+        value = parts[0]
+        for part in parts[1:]:
+            value = value & part if self.bias > 0 else value | part
+        return value
+
+    def leaf(self, net):
+        netlist = self.netlist
+        if net.startswith("1'b"):
+            return self.mask if net[-1] == "1" else 0
+        if net in netlist.inputs:
+            return self.random(f"port {net}")
+        if net not in netlist.driver:
+            return self.random(f"undriven {net}")
+        name, pin, bit = netlist.driver[net]
+        master, _ = netlist.cells[name]
+        kind = kind_of(master)
+        if kind == "register":
+            value = self.random(f"register {register_name(name)}")
+            return value if pin.startswith("Q") and not pin.startswith("QN") else self.mask ^ value
+        if kind == "macro":
+            return self.random(f"macro {name} {pin}[{bit}]")
+        if kind == "gate":
+            return self.random(f"gate {name}")
+        return None
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            value = self.leaf(top)
+            if value is None:
+                name, pin, _ = self.netlist.driver[top]
+                master, pins = self.netlist.cells[name]
+                cell = self.functions.get(without_threshold(master), {})
+                if pin not in cell:
+                    fail(f"{self.netlist.path}: no Liberty function of {master} pin {pin}")
+                function, inputs = cell[pin]
+                nets = [pins[input_pin][0] if input_pin in pins else "1'b0" for input_pin in inputs]
+                pending = [input_net for input_net in nets if input_net not in self.memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                value = function(self.mask, *[self.memo[input_net] for input_net in nets]) if inputs else function(self.mask, 0)
+            self.memo[top] = value
+            stack.pop()
+        return self.memo[net]
+
+    def mixed(self, value, least):
+        ones = bin(value).count("1")
+        return least <= ones <= self.width - least
+
+
+class Term:
+    """SMT-LIB term that the Liberty functions can be evaluated on"""
+
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return self if isinstance(other, int) else Term(f"(and {self.text} {other.text})")
+
+    __rand__ = __and__
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {other.text})")
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+
+class Formulas:
+    """SMT-LIB definitions of the cones of one netlist, over leaves named as Values names them"""
+
+    def __init__(self, netlist, functions, prefix, leaves, lines):
+        self.netlist = netlist
+        self.functions = functions
+        self.prefix = prefix
+        self.leaves = leaves
+        self.lines = lines
+        self.memo = {}
+
+    def leaf_term(self, text, inverted=False):
+        if text not in self.leaves:
+            self.leaves[text] = f"leaf_{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[text]} Bool)")
+        return f"(not {self.leaves[text]})" if inverted else self.leaves[text]
+
+    def leaf(self, net):
+        netlist = self.netlist
+        if net.startswith("1'b"):
+            return "true" if net[-1] == "1" else "false"
+        if net in netlist.inputs:
+            return self.leaf_term(f"port {net}")
+        if net not in netlist.driver:
+            return self.leaf_term(f"undriven {net}")
+        name, pin, bit = netlist.driver[net]
+        master, _ = netlist.cells[name]
+        kind = kind_of(master)
+        if kind == "register":
+            return self.leaf_term(f"register {register_name(name)}", not (pin.startswith("Q") and not pin.startswith("QN")))
+        if kind == "macro":
+            return self.leaf_term(f"macro {name} {pin}[{bit}]")
+        if kind == "gate":
+            return self.leaf_term(f"gate {name}")
+        return None
+
+    def term(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            text = self.leaf(top)
+            if text is None:
+                name, pin, _ = self.netlist.driver[top]
+                master, pins = self.netlist.cells[name]
+                function, inputs = self.functions[without_threshold(master)][pin]
+                nets = [pins[input_pin][0] if input_pin in pins else "1'b0" for input_pin in inputs]
+                pending = [input_net for input_net in nets if input_net not in self.memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                expression = function(-1, *[Term(self.memo[input_net]) for input_net in nets]) if inputs else function(-1, 0)
+                if isinstance(expression, int):
+                    expression = Term("true" if expression else "false")
+                text = f"{self.prefix}{len(self.memo)}"
+                self.lines.append(f"(define-fun {text} () Bool {expression.text})")
+            self.memo[top] = text
+            stack.pop()
+        return self.memo[net]
+
+
+# Prove pairs of cones equal with the SMT solver
+# The answers come back in order: unsat proves a pair equal, and sat or unknown
+# (the time limit) takes the endpoint as changed.
+def prove_equal(pairs, old, new, functions, seconds):
+    if not pairs:
+        return []
+    lines = ["(set-option :print-success false)", f"(set-option :timeout {seconds * 1000})"]
+    leaves = {}
+    old_formulas = Formulas(old, functions, "old_", leaves, lines)
+    new_formulas = Formulas(new, functions, "new_", leaves, lines)
+    checks = []
+    for new_net, old_net in pairs:
+        new_term = new_formulas.term(new_net)
+        old_term = old_formulas.term(old_net)
+        checks.append(f"(push 1)\n(assert (distinct {new_term} {old_term}))\n(check-sat)\n(pop 1)")
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+        handle.write("\n".join(lines + checks) + "\n")
+        path = handle.name
+    result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True)
+    answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+    if len(answers) != len(pairs):
+        fail(f"the SMT solver gave {len(answers)} answers to {len(pairs)} questions: {result.stderr.strip()[:200]}")
+    return [answer == "unsat" for answer in answers]
+
+
 # List the endpoints of a netlist: register, gate and macro inputs, and outputs
 def endpoints(netlist):
     found = {}
@@ -260,6 +488,120 @@ def endpoints(netlist):
     return found
 
 
+# Unit of a cell name, with the port index as a wildcard
+def unit_of(name):
+    parts = name.split(".")
+    depth = 2 if parts[0].startswith("g_") else 1
+    return re.sub(r"\[\d+\]", "[*]", ".".join(parts[:depth])) if len(parts) > depth else "top"
+
+
+# Endpoints whose function changed, and the layout's nets by function
+# An endpoint is kept when its cone in the changed netlist computes what it
+# computes in the frozen one. A cone whose patterns are nearly all equal (a
+# wide compare, a constant) is drawn again with biased patterns, and one that
+# they leave nearly constant too is judged as --match structure judges it.
+# The layout may differ from the frozen netlist where the flow inserted logic
+# (the scan outputs), and such endpoints are kept. Nets of the layout serve a copied cone wherever they compute one
+# of its nets, so the copy stops at the first gate that the layout already has.
+def function_match(args, old, new, layout, old_ends, new_ends, added, in_unit, new_reach, old_reach,
+                   old_cones, new_cones):
+    liberty_files = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
+    if not liberty_files:
+        fail("no Liberty file found")
+    functions = read_functions(liberty_files)
+    print(f"eco_diff: functions of {len(functions)} cells from {len(liberty_files)} Liberty files")
+    least = 16
+    old_values = Values(old, functions, args.patterns)
+    new_values = Values(new, functions, args.patterns)
+    layout_values = Values(layout, functions, args.patterns)
+    layout_ends = endpoints(layout)
+
+    # Draw biased patterns for cones that the even ones leave nearly constant
+    biased = [(Values(new, functions, args.patterns, bias), Values(old, functions, args.patterns, bias))
+              for bias in (2, -2, 3, -3, 4, -4, 6, -6)]
+
+    changed = []
+    units = {}
+    layout_differs = 0
+    added_reach = Reach(new, lambda name: name in added)
+    questions = []
+    for key, (name, net) in sorted(new_ends.items()):
+        unit = "ports" if key[0] == "port" else unit_of(key[0])
+        counts = units.setdefault(unit, [0, 0, 0, 0])
+        counts[0] += 1
+        if key[0] in added:
+            changed.append(key)
+            counts[1] += 1
+            continue
+        if key not in layout_ends:
+            fail(f"endpoint {key} of a kept cell is not in the layout")
+        old_net = old_ends[key][1]
+        new_value = new_values.value(net)
+        old_value = old_values.value(old_net)
+        if old_value != layout_values.value(layout_ends[key][1]):
+            layout_differs += 1
+        differs = new_value != old_value
+        mixed = new_values.mixed(new_value, least)
+        for new_biased, old_biased in biased:
+            if differs or mixed:
+                break
+            value = new_biased.value(net)
+            differs = value != old_biased.value(old_net)
+            mixed = new_biased.mixed(value, least)
+        if differs:
+            changed.append(key)
+            counts[1] += 1
+            continue
+
+        # Prove the endpoints whose patterns could hide a change
+        # Equal patterns miss a change that shows only under a rare condition, so
+        # a cone of a changed unit, or one that reads a changed or new register,
+        # is proved unless it is the same gate for gate.
+        suspect = (not mixed or (key[0] != "port" and in_unit(key[0])) or added_reach.reaches(net)
+                   or new_reach.reaches(net) or old_reach.reaches(old_net))
+        if suspect and new_cones.signature(net) != old_cones.signature(old_net):
+            questions.append((key, net, old_net))
+        else:
+            counts[3] += 1
+    print(f"eco_diff: {len(questions)} endpoints with equal patterns to prove")
+    proved = prove_equal([(net, old_net) for _, net, old_net in questions], old, new, functions, 20)
+    for (key, _, _), equal in zip(questions, proved):
+        counts = units["ports" if key[0] == "port" else unit_of(key[0])]
+        if equal:
+            counts[3] += 1
+        else:
+            changed.append(key)
+            counts[2] += 1
+    changed.sort()
+    print("eco_diff: unit                           endpoints  patterns  proof  kept")
+    for unit, (total, function, proof, same) in sorted(units.items()):
+        if function or proof:
+            print(f"eco_diff: {unit:<30} {total:>9} {function:>9} {proof:>6} {same:>5}")
+    print(f"eco_diff: {len(added)} registers added, {len(changed)} of {len(new_ends)} endpoints changed, "
+          f"{sum(counts[2] for counts in units.values())} of them found by the solver")
+    if layout_differs:
+        print(f"eco_diff: {layout_differs} endpoints of the layout differ from the frozen netlist (inserted logic)")
+
+    # Index the layout's nets by function, each by the driver with fewest loads
+    clock_values = {new_values.value(port) for port in new.inputs if "clk" in port}
+    layout_nets = {}
+    loads_of = {}
+    for net, (name, pin, bit) in layout.driver.items():
+        master, pins = layout.cells[name]
+        if kind_of(master) == "gate":
+            continue
+        value = layout_values.value(net)
+        if not layout_values.mixed(value, least) or value in clock_values:
+            continue
+        loads = len(layout.loads.get(net, []))
+        if value not in layout_nets or loads < loads_of[value]:
+            text = pin if len(pins[pin]) == 1 else f"{pin}[{len(pins[pin]) - 1 - bit}]"
+            layout_nets[value] = ("output", name, text)
+            loads_of[value] = loads
+    print(f"eco_diff: {len(layout_nets)} functions of the layout can serve the copied cones")
+    return changed, new_values, layout_nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist of the frozen design")
@@ -272,6 +614,11 @@ def main():
                         help="pattern of the cells of a changed unit (* is the wildcard)")
     parser.add_argument("--keep", action="append", default=[],
                         help="pattern of a unit's registers that keep their meaning for other units")
+    parser.add_argument("--match", choices=("structure", "function"), default="structure",
+                        help="decide changed endpoints by cone structure, or by the function of each cone")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="Liberty file or pattern with the cell functions (--match function)")
+    parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the function match")
     args = parser.parse_args()
 
     lef_files = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
@@ -331,7 +678,10 @@ def main():
     old_reach = Reach(old, lambda name: inner(name) or name in removed_set)
     changed = []
     same = 0
-    for key, (name, net) in sorted(new_ends.items()):
+    if args.match == "function":
+        changed, new_values, layout_nets = function_match(args, old, new, layout, old_ends, new_ends, added,
+                                                           in_unit, new_reach, old_reach, old_cones, new_cones)
+    for key, (name, net) in sorted(new_ends.items()) if args.match == "structure" else []:
         if key[0] in added:
             changed.append(key)
             continue
@@ -346,9 +696,10 @@ def main():
         elif new_reach.reaches(net) or old_reach.reaches(old_net):
             changed.append(key)
     outside = sum(1 for key in changed if key[0] == "port" or not in_unit(key[0]))
-    print(f"eco_diff: {len(removed)} registers removed, {len(added)} added, "
-          f"{len(changed)} of {len(new_ends)} endpoints changed ({outside} outside the units, "
-          f"{same} in the units unchanged gate for gate)")
+    if args.match == "structure":
+        print(f"eco_diff: {len(removed)} registers removed, {len(added)} added, "
+              f"{len(changed)} of {len(new_ends)} endpoints changed ({outside} outside the units, "
+              f"{same} in the units unchanged gate for gate)")
 
     # Copy the changed cones whole, down to registers, macros and ports
     # A gate's net of the frozen netlist is not reused even where the layout
@@ -386,6 +737,8 @@ def main():
                 result = ("output", layout_seq[name][0], f"{pin}" if len(pins[pin]) == 1 else f"{pin}[{len(pins[pin]) - 1 - bit}]")
             elif signature in reuse:
                 result = ("net", reuse[signature])
+            elif args.match == "function" and new_values.value(net) in layout_nets:
+                result = layout_nets[new_values.value(net)]
             else:
                 created = new_net_name()
                 result = ("net", created)
