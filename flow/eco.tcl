@@ -29,6 +29,26 @@ proc cell_places {block} {
 }
 set before [cell_places $block]
 
+# Keep the routed repair of an ECO to its new cells when the scope is new
+# Every other cell keeps its master and its place.
+set kept_cells {}
+if {[info exists ::env(ECO_REPAIR_SCOPE)] && $::env(ECO_REPAIR_SCOPE) eq "new"} {
+  set channel [open $layout_dir/5_route_new_cells.txt]
+  set new_names [dict create]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set new_names $name 1
+  }
+  close $channel
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]
+        && [[$inst getMaster] isCoreAutoPlaceable]} {
+      $inst setDoNotTouch 1
+      lappend kept_cells $inst
+    }
+  }
+  puts "ECO: [llength $kept_cells] old cells kept as they are"
+}
+
 # Repair slew, setup and hold on the extracted routes
 # Routed parasitics show the last slew and hold misses that the estimates of the
 # earlier stages hid.
@@ -38,7 +58,18 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 set_dont_use $hold_cells
+set locked {}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Reroute every net of a new, moved or resized cell

@@ -523,6 +523,17 @@ foreach inst $locked {
 }
 global_connect
 
+# List the new cells for the repair stages
+# With ECO_REPAIR_SCOPE set to new, the stages after this one repair these cells
+# and their nets only.
+if {[info exists ::env(ECO_REPAIR_SCOPE)] && $::env(ECO_REPAIR_SCOPE) eq "new"} {
+  set channel [open $layout_dir/eco_1_new_cells.txt w]
+  foreach inst $new_cells {
+    puts $channel [$inst getName]
+  }
+  close $channel
+}
+
 # Save the stage
 write_db $layout_dir/eco_1_netlist.odb
 write_verilog -remove_cells [concat $fill_cells $tap_master] $layout_dir/eco_1_netlist.v

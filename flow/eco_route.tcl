@@ -46,6 +46,28 @@ foreach net [$block getNets] {
 }
 puts "ECO repair: [llength $kept_nets] untouched nets kept as they are"
 
+# Keep repair to the new cells when the scope is new
+# Sizing may otherwise reach into old cells on the paths of the new cones, and
+# every cell it changes takes the wires off all of its nets.
+set repair_scope [expr {[info exists ::env(ECO_REPAIR_SCOPE)] ? $::env(ECO_REPAIR_SCOPE) : "touched"}]
+set kept_cells {}
+if {$repair_scope eq "new"} {
+  set channel [open $layout_dir/eco_1_new_cells.txt]
+  set new_names [dict create]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set new_names $name 1
+  }
+  close $channel
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]
+        && [[$inst getMaster] isCoreAutoPlaceable]} {
+      $inst setDoNotTouch 1
+      lappend kept_cells $inst
+    }
+  }
+  puts "ECO repair: [llength $kept_cells] old cells kept as they are"
+}
+
 # Repair slew, setup and hold of the new cones
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
@@ -56,6 +78,9 @@ set_dont_use $hold_cells
 
 foreach net $kept_nets {
   $net setDoNotTouch 0
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
 }
 
 # Legalize only the new, resized and repair cells
@@ -93,6 +118,17 @@ dict for {name place} $after {
   }
 }
 puts "ECO repair: [expr {[dict size $after] - [dict size $before]}] cells added, wires taken off $touched_nets more nets"
+
+# List the new and repair cells for the routed repair
+if {$repair_scope eq "new"} {
+  set channel [open $layout_dir/5_route_new_cells.txt w]
+  dict for {name place} $after {
+    if {[dict exists $new_names $name] || ![dict exists $before $name]} {
+      puts $channel $name
+    }
+  }
+  close $channel
+}
 global_route -end_incremental
 
 # Route the nets without wires in detail
