@@ -448,17 +448,17 @@ class Formulas:
 # Prove pairs of cones equal with the SMT solver
 # The answers come back in order: unsat proves a pair equal, and sat or unknown
 # (the time limit) takes the endpoint as changed.
-def prove_equal(pairs, old, new, functions, seconds):
+def prove_equal(pairs, first, second, functions, seconds):
     if not pairs:
         return []
     lines = ["(set-option :print-success false)", f"(set-option :timeout {seconds * 1000})"]
     leaves = {}
-    old_formulas = Formulas(old, functions, "old_", leaves, lines)
-    new_formulas = Formulas(new, functions, "new_", leaves, lines)
+    first_formulas = Formulas(first, functions, "first_", leaves, lines)
+    second_formulas = Formulas(second, functions, "second_", leaves, lines)
     checks = []
-    for new_net, old_net in pairs:
-        new_term = new_formulas.term(new_net)
-        old_term = old_formulas.term(old_net)
+    for first_net, second_net in pairs:
+        new_term = first_formulas.term(first_net)
+        old_term = second_formulas.term(second_net)
         checks.append(f"(push 1)\n(assert (distinct {new_term} {old_term}))\n(check-sat)\n(pop 1)")
     with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
         handle.write("\n".join(lines + checks) + "\n")
@@ -509,6 +509,7 @@ def function_match(args, old, new, layout, old_ends, new_ends, added, in_unit, n
     if not liberty_files:
         fail("no Liberty file found")
     functions = read_functions(liberty_files)
+    FUNCTIONS.update(functions)
     print(f"eco_diff: functions of {len(functions)} cells from {len(liberty_files)} Liberty files")
     least = 16
     old_values = Values(old, functions, args.patterns)
@@ -564,7 +565,7 @@ def function_match(args, old, new, layout, old_ends, new_ends, added, in_unit, n
         else:
             counts[3] += 1
     print(f"eco_diff: {len(questions)} endpoints with equal patterns to prove")
-    proved = prove_equal([(net, old_net) for _, net, old_net in questions], old, new, functions, 20)
+    proved = prove_equal([(net, old_net) for _, net, old_net in questions], new, old, functions, 20)
     for (key, _, _), equal in zip(questions, proved):
         counts = units["ports" if key[0] == "port" else unit_of(key[0])]
         if equal:
@@ -596,7 +597,7 @@ def function_match(args, old, new, layout, old_ends, new_ends, added, in_unit, n
         loads = len(layout.loads.get(net, []))
         if value not in layout_nets or loads < loads_of[value]:
             text = pin if len(pins[pin]) == 1 else f"{pin}[{len(pins[pin]) - 1 - bit}]"
-            layout_nets[value] = ("output", name, text)
+            layout_nets[value] = (("output", name, text), net)
             loads_of[value] = loads
     print(f"eco_diff: {len(layout_nets)} functions of the layout can serve the copied cones")
     return changed, new_values, layout_nets
@@ -707,6 +708,9 @@ def main():
     # named can then carry another function. Reusing them made the final
     # netlist differ from the RTL at a buffer's read address.
     reuse = {}
+    offered = {}
+    proven = set()
+    refused = set()
     cells = {}
     nets = {}
     counter = [0]
@@ -737,8 +741,10 @@ def main():
                 result = ("output", layout_seq[name][0], f"{pin}" if len(pins[pin]) == 1 else f"{pin}[{len(pins[pin]) - 1 - bit}]")
             elif signature in reuse:
                 result = ("net", reuse[signature])
-            elif args.match == "function" and new_values.value(net) in layout_nets:
-                result = layout_nets[new_values.value(net)]
+            elif args.match == "function" and net not in refused and new_values.value(net) in layout_nets:
+                result, layout_net = layout_nets[new_values.value(net)]
+                if net not in proven:
+                    offered[net] = layout_net
             else:
                 created = new_net_name()
                 result = ("net", created)
@@ -763,20 +769,39 @@ def main():
             return ""
         return f"port_site_{match.group(1)}"
 
+    # Copy the cones, and prove each net that they take from the layout
+    # A net refused by the solver is copied in the next round, and its inputs
+    # are offered to the layout in turn.
     connections = []
-    for key in changed:
-        name, net = new_ends[key]
-        target = map_net(net, region_of(key[0] if key[0] != "port" else ""))
-        if key[0] == "port":
-            connections.append(("port", key[1], None, target))
-        else:
-            master, pins = new.cells[name]
-            pin = key[1] if len(pins[key[1]]) == 1 else f"{key[1]}[{len(pins[key[1]]) - 1 - key[2]}]"
-            if kind_of(master) == "register":
-                instance = new_seq[key[0]][0] if key[0] in added else layout_seq[key[0]][0]
+    for round_number in range(1, 51):
+        nets.clear()
+        cells.clear()
+        counter[0] = 0
+        offered.clear()
+        connections.clear()
+        for key in changed:
+            name, net = new_ends[key]
+            target = map_net(net, region_of(key[0] if key[0] != "port" else ""))
+            if key[0] == "port":
+                connections.append(("port", key[1], None, target))
             else:
-                instance = layout_seq[key[0]][0]
-            connections.append((instance, pin, None, target))
+                master, pins = new.cells[name]
+                pin = key[1] if len(pins[key[1]]) == 1 else f"{key[1]}[{len(pins[key[1]]) - 1 - key[2]}]"
+                if kind_of(master) == "register":
+                    instance = new_seq[key[0]][0] if key[0] in added else layout_seq[key[0]][0]
+                else:
+                    instance = layout_seq[key[0]][0]
+                connections.append((instance, pin, None, target))
+        if not offered:
+            break
+        pairs = sorted(offered.items())
+        answers = prove_equal(pairs, new, layout, FUNCTIONS, 20)
+        for (net, _), equal in zip(pairs, answers):
+            (proven if equal else refused).add(net)
+        print(f"eco_diff: round {round_number} of the copy: {sum(answers)} of {len(pairs)} layout nets proved, "
+              f"{len(cells)} cells")
+    else:
+        fail("the copy of the cones did not settle in 50 rounds")
 
     # New registers with their clocks
     new_registers = []
@@ -825,6 +850,7 @@ def main():
 
 
 DIRECTIONS = {}
+FUNCTIONS = {}
 CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
 
 if __name__ == "__main__":
