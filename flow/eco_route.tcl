@@ -84,12 +84,18 @@ foreach inst $kept_cells {
 }
 
 # Legalize only the new, resized and repair cells
-# The ECO's own cells start with eco_, and cells that repair added or resized
-# differ from their place or master before repair. Every other cell is locked.
+# The ECO's own cells start with eco_ (or stand in the list of new cells), and
+# cells that repair added or resized differ from their place or master before
+# repair. Every other cell is locked.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set changed [expr {[string match eco_* $name] || ![dict exists $before $name]
+  if {$repair_scope eq "new"} {
+    set own [dict exists $new_names $name]
+  } else {
+    set own [string match eco_* $name]
+  }
+  set changed [expr {$own || ![dict exists $before $name]
                      || [lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]}]
   if {!$changed && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
