@@ -345,11 +345,11 @@ signoff-early: $(LAYOUT_DIR)/3_place_detail.odb
 signoff-layout: $(LAYOUT_DIR)/6_final.odb
 	signoff run signoff/ul_cwm.toml --only routing,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-layout
 
-# Whole sign-off of the rebuilt level and of its ECO, each with its own checks
+# Whole sign-off of the rebuilt level and of both ECOs, each with its own checks
 # Four jobs (SIGNOFF_FULL_JOBS) keep the whole run within the machine's memory. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv. The views are built first, because the sign-off
-# compares the committed abstract and timing models with them. Both designs are
-# judged even when the first fails, and the run fails if either does.
+# compares the committed abstract and timing models with them. Every design is
+# judged even when one before it fails, and the run fails if any does.
 SIGNOFF_FLAGS :=
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_FULL_JOBS := 4
@@ -361,6 +361,7 @@ signoff: $(LAYOUT_DIR)/6_final.gds
 	signoff run signoff/ul_cwm.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 OWN_CHECKS := check_floorplan check-xprop check-slvt check-scan check-counters check-match check-list eqcheck clock-report gray-report worst-paths
@@ -372,13 +373,15 @@ own-checks:
 # Continuous integration
 # Every step runs even after a failure, and the closing line counts them. A
 # step whose name is a key of signoff/pending counts as open, not failed. The
-# steps run in lanes side by side: the function checks of both designs; the
-# layout of 1.0, its layout checks and own checks; and the ECO on the routed
-# 1.0, its layout checks and own checks. Each step keeps its log in build/ci/.
+# steps run in lanes side by side: the function checks of the three designs;
+# the layout of 1.0, its layout checks and own checks; the ECO on the routed
+# 1.0, its layout checks and own checks; and the second ECO on the routed 1.1,
+# its layout checks and own checks. Each step keeps its log in build/ci/.
 CI_ECO_CHECKS = $(filter-out $(OWN_CHECKS),$(ECO_OWN_CHECKS))
 CI_STEPS = signoff-function route signoff-early signoff-layout $(OWN_CHECKS) \
-           eco-signoff-function eco-layout eco-signoff-layout $(CI_ECO_CHECKS)
-CI_JOBS  := 6
+           eco-signoff-function eco-layout eco-signoff-layout $(CI_ECO_CHECKS) \
+           eco2-signoff-function eco2-layout eco2-signoff-layout $(CI_ECO2_CHECKS)
+CI_JOBS  := 8
 CI_DIR   := $(BUILD)/ci
 
 .PHONY: ci run-steps
@@ -634,3 +637,220 @@ signoff-eco: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_DIR)/design.json
 	signoff run signoff/ul_cwm_eco.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# Second functional ECO (release 1.2), on the routed database of release 1.1
+# The read-ahead and frame-rule patches change a copy of the RTL, the testbench,
+# the model and the test cases, which is synthesized with the same script and
+# compared with release 1.1's netlist cone by cone by function, so that only
+# the endpoints whose function changed take new logic.
+ECO2_DIR        := $(BUILD)/eco2
+ECO2_RTL_DIR    := $(ECO2_DIR)/rtl
+ECO2_SYNTH_DIR  := $(ECO2_DIR)/synth
+ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
+ECO2_PATCHES    := eco/read_ahead.patch eco/frame_rules.patch
+ECO2_RTL_FILES  := $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(RTL_FILES))
+ECO2_NETLIST    := $(ECO2_SYNTH_DIR)/ul_cwm.v
+ECO2_COPIED     := rtl tb model tests/cases
+ECO2_SOURCES    := $(RTL_FILES) $(sort $(wildcard tb/* model/*.py tests/cases/*))
+
+# Units that the frame-rule patch changes, and their registers that keep their
+# meaning for the other units
+# The match is by function, and these patterns only judge the endpoints whose
+# random patterns are nearly all equal (wide compares and constants).
+ECO2_UNITS := g_port[*].u_rx_parser.* g_port[*].u_port_reader.* g_port[*].u_eb_read.* g_port[*].u_eb_write.* \
+              u_config_ctrl.* u_combiner.*
+ECO2_KEPT  := $(ECO_KEPT)
+ECO2_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_*.lib*
+
+.PHONY: eco2-rtl eco2-synth eco2
+eco2-rtl: $(ECO2_DIR)/rtl.sha
+eco2-synth: $(ECO2_NETLIST)
+eco2: $(ECO2_LAYOUT_DIR)/6_final.gds
+
+# Patched copy of the RTL, testbench, model and cases
+$(ECO2_DIR)/rtl.sha: $(ECO2_SOURCES) $(ECO2_PATCHES) FORCE
+	$(update_stamp)
+	@if [ ! -d $(ECO2_RTL_DIR) ] || [ $@ -nt $(ECO2_RTL_DIR) ]; then \
+	  rm -rf $(addprefix $(ECO2_DIR)/,$(ECO2_COPIED)) && mkdir -p $(ECO2_DIR)/tests && \
+	  for folder in $(ECO2_COPIED); do cp -r $$folder $(ECO2_DIR)/$$folder || exit 1; done && \
+	  for patch in $(ECO2_PATCHES); do \
+	    echo "ECO 1.2: applying $$patch"; \
+	    patch -s -p1 -d $(ECO2_DIR) < $$patch || exit 1; \
+	  done; \
+	  touch $(ECO2_RTL_DIR); \
+	fi
+
+# Synthesis of the patched RTL
+$(ECO2_SYNTH_DIR)/inputs.sha: $(ECO2_DIR)/rtl.sha $(SYNTH_SCRIPT) flow/settings.tcl flow/open.tcl $(SDC_FILE) FORCE
+	$(update_stamp)
+
+$(ECO2_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha
+	@echo "Synthesis of the 1.2 RTL, log in $(ECO2_SYNTH_DIR)/synth.log"
+	$(call timed,SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" $(call run_synth,$(ECO2_SYNTH_DIR)/synth.log),eco2_synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO2_SYNTH_DIR)/synth.log
+
+# Patch of 1.1's routed database
+# Its cells and nets are named eco2_, since 1.1's own are named eco_.
+$(ECO2_DIR)/patch.sha: $(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_LAYOUT_DIR)/6_final.v flow/eco_diff.py FORCE
+	$(update_stamp)
+
+$(ECO2_DIR)/patch.tcl: $(ECO2_DIR)/patch.sha
+	$(call timed,python3 flow/eco_diff.py --old $(ECO_NETLIST) --new $(ECO2_NETLIST) --layout $(ECO_LAYOUT_DIR)/6_final.v \
+	  $(foreach lef,$(ECO_LEF),--lef '$(lef)') $(foreach unit,$(ECO2_UNITS),--unit '$(unit)') \
+	  $(foreach kept,$(ECO2_KEPT),--keep '$(kept)') --match function --liberty '$(ECO2_LIBERTY)' --prefix eco2_ \
+	  --out $@ | tee $(ECO2_DIR)/patch.log,eco2_diff)
+
+# Netlist edit, placement of the new cells, their clocks and scan
+# ECO_REPAIR_SCOPE=new keeps the repair of the stages after it to the new
+# cells, which the netlist edit lists.
+ECO2_ENV := LAYOUT_DIR=$(ECO2_LAYOUT_DIR) ECO_REPAIR_SCOPE=new
+
+$(ECO2_LAYOUT_DIR)/eco_1_netlist.sha: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO2_DIR)/patch.tcl $(PLACE_SCRIPTS) flow/eco_netlist.tcl FORCE
+	$(update_stamp)
+
+$(ECO2_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO2_LAYOUT_DIR)/eco_1_netlist.sha
+	@echo "ECO 1.2 netlist edit, log in $(ECO2_LAYOUT_DIR)/eco_1_netlist.log"
+	$(call timed,$(ECO2_ENV) ECO_START_DB=$(ECO_LAYOUT_DIR)/6_final.odb ECO_PATCH=$(ECO2_DIR)/patch.tcl \
+	  $(call run_layout,flow/eco_netlist.tcl,$(ECO2_LAYOUT_DIR)/eco_1_netlist.log),eco2_netlist)
+	@grep '^ECO' $(ECO2_LAYOUT_DIR)/eco_1_netlist.log
+
+# Repair of the new cones, routing, fill and GDS
+# As for 1.1, these stages are left out when a sub-make points LAYOUT_DIR at
+# the ECO's folder (make eco2-views).
+ifneq ($(LAYOUT_DIR),$(ECO2_LAYOUT_DIR))
+$(ECO2_LAYOUT_DIR)/5_route.sha: $(ECO2_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl FORCE
+	$(update_stamp)
+
+$(ECO2_LAYOUT_DIR)/5_route.odb: $(ECO2_LAYOUT_DIR)/5_route.sha
+	@echo "ECO 1.2 repair and routing, log in $(ECO2_LAYOUT_DIR)/5_route.log"
+	$(call timed,$(ECO2_ENV) $(call run_layout,flow/eco_route.tcl,$(ECO2_LAYOUT_DIR)/5_route.log),eco2_route)
+	@cat $(ECO2_LAYOUT_DIR)/5_route.rpt
+
+$(ECO2_LAYOUT_DIR)/6_final.sha: $(ECO2_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+	$(update_stamp)
+
+$(ECO2_LAYOUT_DIR)/6_final.odb: $(ECO2_LAYOUT_DIR)/6_final.sha
+	@echo "ECO 1.2 routed repair and fill, log in $(ECO2_LAYOUT_DIR)/6_final.log"
+	$(call timed,$(ECO2_ENV) $(call run_layout,flow/eco.tcl,$(ECO2_LAYOUT_DIR)/6_final.log),eco2_final)
+	@cat $(ECO2_LAYOUT_DIR)/6_final.rpt $(ECO2_LAYOUT_DIR)/6_final_clocks.rpt
+
+$(ECO2_LAYOUT_DIR)/6_final_gds.sha: $(ECO2_LAYOUT_DIR)/6_final.odb flow/settings.tcl flow/merge_gds.py FORCE
+	$(update_stamp)
+
+$(ECO2_LAYOUT_DIR)/6_final.gds: $(ECO2_LAYOUT_DIR)/6_final_gds.sha
+	@echo "ECO 1.2 GDS merge, log in $(ECO2_LAYOUT_DIR)/6_final_gds.log"
+	$(call timed,$(call run_gds,flow/merge_gds.py,$(ECO2_LAYOUT_DIR)/6_final.def,$@,$(ECO2_LAYOUT_DIR)/6_final_gds.log),eco2_gds)
+endif
+
+# Hand-off views of the 1.2 database
+ECO2_COMMITTED_VIEWS := views/eco2
+
+.PHONY: eco2-views update-eco2-views
+eco2-views:
+	@$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO2_LAYOUT_DIR)
+
+update-eco2-views: eco2-views
+	@mkdir -p $(ECO2_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO2_LAYOUT_DIR)/views/,$(COMMITTED_VIEWS)) $(ECO2_COMMITTED_VIEWS)/
+
+# Own checks of the 1.2 database
+# The proofs of the units that the frame rules change (the event counters and
+# the port reader's context list) run on the 1.2 RTL and harnesses, in copies
+# of their SymbiYosys files that point at build/eco2. The match pipeline's
+# proof is that of 1.0.
+ECO2_OWN_CHECKS := eco2-check-floorplan eco2-check-xprop eco2-check-slvt eco2-check-scan eco2-check-counters \
+                   check-match eco2-check-list eco2-eqcheck eco2-clock-report eco2-gray-report \
+                   eco2-worst-paths eco2-check-writeback
+ECO2_REPORTS    := FINAL_NETLIST=$(ECO2_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(ECO2_LAYOUT_DIR)/6_final.spef \
+                   REPORT_DIR=$(ECO2_LAYOUT_DIR)
+ECO2_FORMAL     := counters list
+
+.PHONY: eco2-own-checks $(ECO2_OWN_CHECKS)
+eco2-own-checks:
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_OWN_CHECKS)"
+
+eco2-check-floorplan:
+	tclsh scripts/check_floorplan.tcl --start $(LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(ECO2_LAYOUT_DIR)/6_final.def --settings $(FLOW_SETTINGS)
+
+eco2-check-xprop:
+	scripts/check_xprop.sh --rtl-root $(ECO2_DIR) --out $(BUILD)/xprop/eco2_rtl
+	scripts/check_xprop.sh --netlist $(ECO2_NETLIST) --out $(BUILD)/xprop/eco2_netlist
+
+eco2-check-slvt:
+	tclsh scripts/slvt_share.tcl $(ECO2_NETLIST)
+
+eco2-check-scan:
+	scripts/check_scan.sh $(ECO2_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/eco2_final
+
+$(addprefix eco2-check-,$(ECO2_FORMAL)): eco2-check-%:
+	@mkdir -p $(ECO2_DIR)/formal
+	sed -e 's#^rtl/#$(abspath $(ECO2_RTL_DIR))/#' -e 's#^tb/#$(abspath $(ECO2_DIR))/tb/#' \
+	  $(ECO2_DIR)/tb/$*_formal.sby > $(ECO2_DIR)/formal/$*_formal.sby
+	sby -f -d $(ECO2_DIR)/formal/$* $(ECO2_DIR)/formal/$*_formal.sby > $(ECO2_DIR)/formal/$*.log 2>&1 \
+	  || { tail -5 $(ECO2_DIR)/formal/$*.log; exit 1; }
+	@grep 'DONE' $(ECO2_DIR)/formal/$*.log
+
+eco2-eqcheck:
+	RTL_FILES="$(ECO2_RTL_FILES)" $(call run_eqcheck,eco2_synth,$(ECO2_NETLIST),,$(ECO2_SYNTH_DIR))
+	RTL_FILES="$(ECO2_RTL_FILES)" $(call run_eqcheck,eco2_final,$(ECO2_LAYOUT_DIR)/6_final.v,scan,$(ECO2_SYNTH_DIR))
+
+eco2-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(ECO2_REPORTS)
+
+eco2-gray-report:
+	@$(MAKE) --no-print-directory gray-report $(ECO2_REPORTS)
+
+eco2-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths $(ECO2_REPORTS)
+
+eco2-check-writeback:
+	scripts/check_writeback.sh --rtl $(ECO2_RTL_DIR) --out $(BUILD)/writeback/eco2
+
+# Design file of 1.2 for sign-off
+# The RTL, bench and cases come from the patched copy, and every run is told
+# where its cases are. The buffer-fill run keeps 1.1's longer core period.
+$(ECO2_DIR)/design.json: design.json $(ECO2_DIR)/rtl.sha Makefile
+	python3 -c 'import json; \
+	  design = json.load(open("design.json")); \
+	  moved = lambda name: "$(ECO2_DIR)/" + name if name.split("/")[0] in ("rtl", "tb", "model") or name.startswith("tests/cases") else name; \
+	  design["files"] = [moved(name) for name in design["files"]]; \
+	  bench = design["bench"]; \
+	  bench["files"] = [moved(name) for name in bench["files"]]; \
+	  bench["data"] = [moved(name) for name in bench["data"]]; \
+	  bench["plusargs"] = [entry.replace("+period_ns=1.418", "+period_ns=$(ECO_BUFFER_FILL_PERIOD)") \
+	                       + " +cases=$(ECO2_DIR)/tests/cases" for entry in bench["plusargs"]]; \
+	  design["model"] = moved(design["model"]); \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+# Sign-off checks of 1.2 that CI runs
+.PHONY: eco2-layout eco2-signoff-function eco2-signoff-layout signoff-eco2
+eco2-layout: $(ECO2_LAYOUT_DIR)/6_final.odb
+
+eco2-signoff-function: $(ECO2_DIR)/design.json
+	signoff run signoff/ul_cwm_eco2.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-function
+
+eco2-signoff-layout: $(ECO2_LAYOUT_DIR)/6_final.odb
+	signoff run signoff/ul_cwm_eco2.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-layout
+
+# Whole sign-off of 1.2, with its views and own checks
+signoff-eco2: $(ECO2_LAYOUT_DIR)/6_final.gds $(ECO2_DIR)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	signoff run signoff/ul_cwm_eco2.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	exit $$status
+
+# Lanes of 1.2 in CI
+# The function checks follow those of 1.1, and the layout follows 1.1's. The
+# own checks run in two lanes beside the layout checks, the proofs and reports
+# in one and the simulations and equivalence in the other.
+CI_ECO2_CHECKS  = $(filter-out $(OWN_CHECKS),$(ECO2_OWN_CHECKS))
+CI_ECO2_LANE_A := eco2-check-floorplan eco2-check-slvt eco2-check-counters eco2-check-list \
+                  eco2-clock-report eco2-gray-report eco2-worst-paths
+CI_ECO2_LANE_B := eco2-check-scan eco2-eqcheck eco2-check-xprop eco2-check-writeback
+$(CI_DIR)/eco2-signoff-function.status: $(CI_DIR)/eco-signoff-function.status
+$(CI_DIR)/eco2-layout.status: $(CI_DIR)/eco-layout.status
+$(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco2-layout.status
+$(call ci_chain,eco2-layout $(CI_ECO2_LANE_A))
+$(call ci_chain,eco2-layout $(CI_ECO2_LANE_B))
