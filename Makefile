@@ -622,7 +622,7 @@ eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb
 eco-signoff-function: $(ECO_DIR)/design.json
 	signoff run signoff/ul_cwm_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-function
 
-eco-signoff-layout: $(ECO_LAYOUT_DIR)/6_final.odb
+eco-signoff-layout: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_DIR)/design.json
 	signoff run signoff/ul_cwm_eco.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-layout
 
 # The ECO's own checks follow its layout in one lane of CI
@@ -830,7 +830,7 @@ eco2-layout: $(ECO2_LAYOUT_DIR)/6_final.odb
 eco2-signoff-function: $(ECO2_DIR)/design.json
 	signoff run signoff/ul_cwm_eco2.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-function
 
-eco2-signoff-layout: $(ECO2_LAYOUT_DIR)/6_final.odb
+eco2-signoff-layout: $(ECO2_LAYOUT_DIR)/6_final.odb $(ECO2_DIR)/design.json
 	signoff run signoff/ul_cwm_eco2.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-layout
 
 # Whole sign-off of 1.2, with its views and own checks
