@@ -843,13 +843,15 @@ signoff-eco2: $(ECO2_LAYOUT_DIR)/6_final.gds $(ECO2_DIR)/design.json
 
 # Lanes of 1.2 in CI
 # The function checks follow those of 1.1, and the layout follows 1.1's. The
+# function checks also wait for the layout, whose first step copies and patches
+# the sources, so that two steps never write that copy at once. The
 # own checks run in two lanes beside the layout checks, the proofs and reports
 # in one and the simulations and equivalence in the other.
 CI_ECO2_CHECKS  = $(filter-out $(OWN_CHECKS),$(ECO2_OWN_CHECKS))
 CI_ECO2_LANE_A := eco2-check-floorplan eco2-check-slvt eco2-check-counters eco2-check-list \
                   eco2-clock-report eco2-gray-report eco2-worst-paths
 CI_ECO2_LANE_B := eco2-check-scan eco2-eqcheck eco2-check-xprop eco2-check-writeback
-$(CI_DIR)/eco2-signoff-function.status: $(CI_DIR)/eco-signoff-function.status
+$(CI_DIR)/eco2-signoff-function.status: $(CI_DIR)/eco-signoff-function.status $(CI_DIR)/eco2-layout.status
 $(CI_DIR)/eco2-layout.status: $(CI_DIR)/eco-layout.status
 $(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco2-layout.status
 $(call ci_chain,eco2-layout $(CI_ECO2_LANE_A))
