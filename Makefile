@@ -841,6 +841,13 @@ signoff-eco2: $(ECO2_LAYOUT_DIR)/6_final.gds $(ECO2_DIR)/design.json
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	exit $$status
 
+# Memory of the layout checks
+# Each layout check times both modes at three corners in sessions of about
+# 3.3 GB, as many at once as it has jobs. With eight jobs, the layout checks of
+# 1.0, 1.1 and 1.2 overlapping in CI beside other work ran the machine's 47 GB
+# out of memory, so the layout checks take four jobs.
+signoff-layout eco-signoff-layout eco2-signoff-layout: SIGNOFF_JOBS := 4
+
 # Lanes of 1.2 in CI
 # The function checks follow those of 1.1, and the layout follows 1.1's. The
 # function checks also wait for the layout, whose first step copies and patches
