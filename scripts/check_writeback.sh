@@ -81,6 +81,20 @@ echo "$repo/tb/ul_cwm_tb.sv" >> "$sources"
 echo "$repo/tb/writeback_probe.sv" >> "$sources"
 echo "writeback: RTL from ${rtl_dir:-$repo/rtl}, $model_count SRAM models"
 
+# Tell the probe how the combiner's arbiter takes a PRB
+# A reader with a grant input is granted ahead of its last-word read, so the
+# probe counts its waits in the buffer; otherwise the arbiter takes PRBs from
+# its input registers.
+reader_file=$(grep '/port_reader\.sv$' "$sources" | head -n 1)
+[ -n "$reader_file" ] || fail "design.json lists no port_reader.sv"
+defines=()
+if grep -q '^\s*input\s\+logic\s\+prb_grant\b' "$reader_file"; then
+  defines+=(+define+WRITEBACK_GRANT_AHEAD)
+  echo "writeback: the arbiter grants ahead of the last-word read"
+else
+  echo "writeback: the arbiter takes PRBs from its input registers"
+fi
+
 # Pick the runs with line-rate traffic and the workload, with the core period last
 python3 - "$repo" > "$runs" << 'EOF' || fail "cannot read tb/bench.json"
 import json, os, sys
@@ -111,7 +125,7 @@ rm -rf "$out_dir/obj"
 started=$(date +%s)
 echo "writeback: building with $(verilator --version | head -n 1), log in $build_log"
 verilator --binary --timing -Wno-fatal -j 4 --top-module ul_cwm_tb -Mdir "$out_dir/obj" -o ul_cwm_tb \
-  -f "$sources" "${libraries[@]}" > "$build_log" 2>&1 || fail "build failed, see $build_log"
+  "${defines[@]}" -f "$sources" "${libraries[@]}" > "$build_log" 2>&1 || fail "build failed, see $build_log"
 binary="$out_dir/obj/ul_cwm_tb"
 [ -x "$binary" ] || fail "build made no $binary"
 echo "writeback: built in $(( $(date +%s) - started )) s"
@@ -131,7 +145,8 @@ while read -r line; do
   status=0
   (cd "$repo" && timeout "$time_limit" "$binary" "${plusargs[@]}" "+writeback_read_edges=$read_edges") > "$log" 2>&1 || status=$?
   echo "writeback:   ended with status $status after $(( $(date +%s) - started )) s"
-  grep -E '^writeback: [^ ]+: |^writeback: worst PRB' "$log" | sed 's/^writeback: /writeback:   /'
+  grep -E '^writeback: [^ ]+: |^writeback: worst PRB|^writeback: excluded by cause|^writeback: [0-9]+ PRBs granted ahead' "$log" \
+    | sed 's/^writeback: /writeback:   /'
 
   # Judge the bench, then the probe
   if [ "$status" -eq 124 ]; then
@@ -154,6 +169,15 @@ while read -r line; do
     continue
   fi
   echo "writeback:   figures: $(awk '/^FIGURE writeback_/ { sub(/^writeback_/, "", $2); printf "%s%s %s", sep, $2, $3; sep = ", " }' "$log")"
+
+  # Check that the causes account for every PRB left out
+  causes=$(awk '/^FIGURE writeback_excluded_(pair|port|release) [0-9]+$/ { sum += $3; count++ }
+                END { if (count == 3) print sum }' "$log")
+  excluded=$(sed -n 's/^FIGURE writeback_excluded \([0-9]\+\)$/\1/p' "$log")
+  if [ -z "$causes" ] || [ "$causes" != "$excluded" ]; then
+    failures+=("$name: the causes give ${causes:-no sum} of ${excluded:-no} PRBs left out")
+    continue
+  fi
   if [ "$figure" -gt "$worst" ]; then
     worst=$figure
     worst_run=$name

@@ -12,6 +12,13 @@ package writeback_probe_pkg;
   localparam int LANES = 4;
   localparam int MAX_CYCLES = 256;
 
+  // Causes of a wait at the arbiter
+  localparam int CAUSES = 3;
+  localparam int CAUSE_PAIR = 0;
+  localparam int CAUSE_PORT = 1;
+  localparam int CAUSE_RELEASE = 2;
+  localparam string CAUSE_NAMES [CAUSES] = '{"pair", "port", "release"};
+
   typedef enum int {
     WALK_HEADER,
     WALK_PRB,
@@ -38,6 +45,8 @@ package writeback_probe_pkg;
     longint     e3;
     bit         located;
     bit         held;
+    int         cause;
+    bit         behind;
   } record_t;
 
   typedef struct {
@@ -50,6 +59,7 @@ package writeback_probe_pkg;
   longint core_edge = 0;
   int     read_edges = 0;
   bit     trace = 0;
+  bit     grant_ahead = 0;
   int     sweep_edges = 0;
   bit     configured = 0;
   string  case_names [$];
@@ -68,6 +78,7 @@ package writeback_probe_pkg;
   logic [CONTENT_W-1:0] prb_content [PORTS];
   candidate_t           candidates [PORTS][$];
   read_t                reads [PORTS][$];
+  bit                   walk_read_at [PORTS][longint];
 
   // Samples of the current core edge
   bit         reader_posted [PORTS];
@@ -84,6 +95,7 @@ package writeback_probe_pkg;
   bit         pending [PORTS];
   int         occupant [PORTS];
   bit         arbiter_held [PORTS];
+  int         held_cause [PORTS];
   operation_t lanes [LANES][$];
 
   // Results of the present segment and of the run
@@ -92,10 +104,19 @@ package writeback_probe_pkg;
   bit     segment_active = 0;
   int     segment_measured = 0;
   int     segment_excluded = 0;
+  int     segment_by_cause [CAUSES];
   int     segment_max = -1;
   int     segment_over = 0;
   int     measured = 0;
   int     excluded = 0;
+  int     excluded_by_cause [CAUSES];
+  int     excluded_behind = 0;
+  int     asked = 0;
+  int     asked_by_cause [CAUSES];
+  int     ask_wait_cause [PORTS];
+  bit     ask_open [PORTS];
+  longint ask_edge [PORTS];
+  int     longest_ask_wait = 0;
   int     unmatched = 0;
   int     faults = 0;
   int     passed_over = 0;
@@ -141,6 +162,11 @@ package writeback_probe_pkg;
     end
     for (int c = 0; c <= MAX_CYCLES; c++) begin
       histogram[c] = 0;
+    end
+    for (int c = 0; c < CAUSES; c++) begin
+      excluded_by_cause[c] = 0;
+      segment_by_cause[c] = 0;
+      asked_by_cause[c] = 0;
     end
     $display("writeback: probe attached, E0 is the buffer read plus %0d edges, limit %0d cycles",
              read_edges, LIMIT);
@@ -252,8 +278,19 @@ package writeback_probe_pkg;
     entry.word = word_at[port][address];
     reads[port].push_back(entry);
     if (reads[port].size() > READ_HISTORY) begin
-      void'(reads[port].pop_front());
+      read_t oldest;
+      oldest = reads[port].pop_front();
+      walk_read_at[port].delete(oldest.at_edge);
     end
+  endfunction
+
+  // Mark a read of the header walk, which a PRB's last word may share
+  function automatic void walk_read(input int port, input longint at_edge);
+    walk_read_at[port][at_edge] = 1;
+  endfunction
+
+  function automatic bit prb_read_at(input int port, input int index);
+    return !walk_read_at[port].exists(reads[port][index].at_edge);
   endfunction
 
   // Find E0 of a PRB that entered the reader's PRB register at edge e1
@@ -261,7 +298,9 @@ package writeback_probe_pkg;
   // word before it, which holds only this PRB's bytes, plus read_edges. With 0, E0 is the
   // read edge at the buffer's read port, as the specification defines it; release 1.0
   // defined it as the reader's take, 2 edges later. Reads of the last word for a section
-  // header or for the next PRB are thereby passed over.
+  // header or for the next PRB are thereby passed over. A reader granted ahead may wait
+  // between its first words and its last, so the walk's reads, which it marks, are
+  // passed over as well.
   function automatic void locate(input int id, input logic [CONTENT_W-1:0] content);
     int     port;
     int     match;
@@ -288,7 +327,8 @@ package writeback_probe_pkg;
     end
     second_last = -1;
     for (int i = reads[port].size() - 1; i >= 0; i--) begin
-      if (reads[port][i].at_edge <= records[id].e1 - 1 && reads[port][i].word == last_word - 1) begin
+      if (reads[port][i].at_edge <= records[id].e1 - 1 && reads[port][i].word == last_word - 1
+          && prb_read_at(port, i)) begin
         second_last = i;
         break;
       end
@@ -296,7 +336,8 @@ package writeback_probe_pkg;
     last = -1;
     if (second_last >= 0) begin
       for (int i = second_last + 1; i < reads[port].size(); i++) begin
-        if (reads[port][i].at_edge <= records[id].e1 - 1 && reads[port][i].word == last_word) begin
+        if (reads[port][i].at_edge <= records[id].e1 - 1 && reads[port][i].word == last_word
+            && prb_read_at(port, i)) begin
           last = i;
           break;
         end
@@ -332,7 +373,7 @@ package writeback_probe_pkg;
     if (trace) begin
       $display("writeback: trace port %0d slot %0d E0 %0d E1 %0d E2 %0d E3 %0d write %0d, %0d cycles%s",
                record.port, record.slot, record.e0, record.e1, record.e2, record.e3, core_edge, cycles,
-               record.held ? ", held" : "");
+               record.held ? {", held for ", CAUSE_NAMES[record.cause]} : "");
     end
     if (cycles < 0) begin
       fault($sformatf("port %0d slot %0d written before its E0", record.port, record.slot));
@@ -341,6 +382,11 @@ package writeback_probe_pkg;
     if (record.held) begin
       excluded++;
       segment_excluded++;
+      excluded_by_cause[record.cause]++;
+      segment_by_cause[record.cause]++;
+      if (record.behind) begin
+        excluded_behind++;
+      end
       return;
     end
     measured++;
@@ -375,6 +421,32 @@ package writeback_probe_pkg;
     return $sformatf("reset segment %0d", index + 1);
   endfunction
 
+  function automatic string cause_list(input int counts [CAUSES]);
+    string text;
+    text = "";
+    for (int c = 0; c < CAUSES; c++) begin
+      text = {text, c == 0 ? "" : ", ", $sformatf("%s %0d", CAUSE_NAMES[c], counts[c])};
+    end
+    return text;
+  endfunction
+
+  // Name the cause of a wait in the input register of a port
+  // A pair held for the write two operations ahead is a conflict of the banks
+  // themselves, and it is named first, since the PRB could not have gone then.
+  function automatic int wait_cause(input int port, input logic [3:0] lane_busy, input logic [1:0] pair,
+                                    input bit take_release, input bit take_reader);
+    if (lane_busy[pair]) begin
+      return CAUSE_PAIR;
+    end
+    if (take_release) begin
+      return CAUSE_RELEASE;
+    end
+    if (!take_reader) begin
+      fault($sformatf("port %0d held on a free pair with nothing granted", port));
+    end
+    return CAUSE_PORT;
+  endfunction
+
   function automatic void close_segment();
     if (!segment_active) begin
       return;
@@ -383,9 +455,13 @@ package writeback_probe_pkg;
       lost_at_reset += records.size();
       $display("writeback: %0d PRBs were still in flight at the reset", records.size());
     end
-    $display("writeback: %s: %0d PRBs measured, %0d over %0d cycles, %0d excluded, longest %0d cycles",
-             case_name(case_index), segment_measured, segment_over, LIMIT, segment_excluded, segment_max);
+    $display("writeback: %s: %0d PRBs measured, %0d over %0d cycles, %0d excluded (%s), longest %0d cycles",
+             case_name(case_index), segment_measured, segment_over, LIMIT, segment_excluded,
+             cause_list(segment_by_cause), segment_max);
     segment_active = 0;
+    for (int c = 0; c < CAUSES; c++) begin
+      segment_by_cause[c] = 0;
+    end
     segment_over = 0;
     segment_measured = 0;
     segment_excluded = 0;
@@ -399,8 +475,10 @@ package writeback_probe_pkg;
       pending[p] = 0;
       occupant[p] = -1;
       arbiter_held[p] = 0;
+      ask_open[p] = 0;
       candidates[p].delete();
       reads[p].delete();
+      walk_read_at[p].delete();
       resync[p] = 1;
       for (int a = 0; a < 64; a++) begin
         word_at[p][a] = -1;
@@ -415,7 +493,10 @@ package writeback_probe_pkg;
   function automatic void settle(input bit rst_n, input bit sweep,
                                  input logic [PORTS-1:0] in_load, input logic [PORTS-1:0] in_valid,
                                  input logic [PORTS-1:0] in_taken, input logic [PORTS-1:0][9:0] in_slot,
-                                 input bit take_release, input logic [9:0] release_slot);
+                                 input logic [LANES-1:0] lane_busy, input bit take_release, input bit take_reader,
+                                 input bit op_release, input logic [9:0] op_slot,
+                                 input logic [PORTS-1:0] ask_pending, input logic [PORTS-1:0][1:0] ask_pair,
+                                 input logic [PORTS-1:0] ask_granted);
     core_edge++;
     if (rst_n && !last_rst_n) begin
       case_index++;
@@ -475,6 +556,8 @@ package writeback_probe_pkg;
           record.e3 = -1;
           record.located = 0;
           record.held = 0;
+          record.cause = CAUSE_PAIR;
+          record.behind = 0;
           records[id] = record;
           presented[p].push_back(id);
           pending[p] = 1;
@@ -493,17 +576,60 @@ package writeback_probe_pkg;
     // enters the input register (pair busy, another port or a release granted), or when it
     // waits in the reader's register because the arbiter held the PRB ahead at the edge
     // before. A wait for the input register's own refill edge is counted, not excluded.
+    // The first cycle of a wait names its cause, and a PRB behind takes the cause of the
+    // PRB that held it.
     for (int p = 0; p < PORTS; p++) begin
-      if (in_valid[p] && !in_taken[p] && occupant[p] >= 0 && records.exists(occupant[p])) begin
+      if (in_valid[p] && !in_taken[p] && occupant[p] >= 0 && records.exists(occupant[p])
+          && !records[occupant[p]].held) begin
         records[occupant[p]].held = 1;
+        records[occupant[p]].cause = wait_cause(p, lane_busy, in_slot[p][1:0], take_release, take_reader);
       end
-      if (arbiter_held[p] && !in_load[p] && presented[p].size() != 0 && records.exists(presented[p][0])) begin
+      if (arbiter_held[p] && !in_load[p] && presented[p].size() != 0 && records.exists(presented[p][0])
+          && !records[presented[p][0]].held) begin
         records[presented[p][0]].held = 1;
+        records[presented[p][0]].cause = held_cause[p];
+        records[presented[p][0]].behind = 1;
       end
       arbiter_held[p] = in_valid[p] && !in_taken[p];
+      if (arbiter_held[p] && occupant[p] >= 0 && records.exists(occupant[p])) begin
+        held_cause[p] = records[occupant[p]].cause;
+      end
     end
 
-    // Queue the arbiter's grants on their bank pairs
+    // Name the waits of requests ahead of the last-word read
+    // With a grant ahead of the read, a PRB waits in the buffer, so these waits are
+    // counted apart and leave its write-back time as it is.
+    for (int p = 0; p < PORTS; p++) begin
+      if (ask_pending[p] && !ask_open[p]) begin
+        ask_open[p] = 1;
+        ask_edge[p] = core_edge;
+        ask_wait_cause[p] = -1;
+      end
+      if (ask_open[p] && !ask_granted[p] && ask_wait_cause[p] < 0) begin
+        ask_wait_cause[p] = wait_cause(p, lane_busy, ask_pair[p], take_release, take_reader);
+      end
+      if (ask_open[p] && ask_granted[p]) begin
+        ask_open[p] = 0;
+        asked++;
+        if (core_edge - ask_edge[p] > longest_ask_wait) begin
+          longest_ask_wait = int'(core_edge - ask_edge[p]);
+        end
+        if (ask_wait_cause[p] >= 0) begin
+          asked_by_cause[ask_wait_cause[p]]++;
+        end
+      end
+    end
+
+    // Queue the operations on their bank pairs in the order of the operation register
+    // A release is seen one edge after it enters the operation register, at the edge
+    // at which the PRB granted behind it is seen, so it is queued first.
+    if (op_release) begin
+      operation_t operation;
+      operation.release_op = 1;
+      operation.id = -1;
+      operation.address = op_slot[9:2];
+      lanes[op_slot[1:0]].push_back(operation);
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (in_taken[p]) begin
         operation_t operation;
@@ -523,13 +649,6 @@ package writeback_probe_pkg;
         lanes[in_slot[p][1:0]].push_back(operation);
         occupant[p] = -1;
       end
-    end
-    if (take_release) begin
-      operation_t operation;
-      operation.release_op = 1;
-      operation.id = -1;
-      operation.address = release_slot[9:2];
-      lanes[release_slot[1:0]].push_back(operation);
     end
 
     // Load the input registers
@@ -564,6 +683,12 @@ package writeback_probe_pkg;
         $display("writeback: %s%0d cycles: %0d PRBs", c == MAX_CYCLES ? "at least " : "", c, histogram[c]);
       end
     end
+    $display("writeback: excluded by cause: %s, of which %0d behind a held PRB of their port",
+             cause_list(excluded_by_cause), excluded_behind);
+    if (grant_ahead) begin
+      $display("writeback: %0d PRBs granted ahead of the last-word read, waits in the buffer: %s, longest %0d cycles",
+               asked, cause_list(asked_by_cause), longest_ask_wait);
+    end
     $display("writeback: %0d measured PRBs waited more than one cycle between E0 and E1", waited_before_e1);
     $display("writeback: shortest buffer read to E1 was %0d edges", shortest_read_to_e1);
     if (worst_cycles >= 0) begin
@@ -572,6 +697,15 @@ package writeback_probe_pkg;
     $display("FIGURE writeback_cycles %0d", worst_cycles);
     $display("FIGURE writeback_measured %0d", measured);
     $display("FIGURE writeback_excluded %0d", excluded);
+    for (int c = 0; c < CAUSES; c++) begin
+      $display("FIGURE writeback_excluded_%s %0d", CAUSE_NAMES[c], excluded_by_cause[c]);
+    end
+    if (grant_ahead) begin
+      $display("FIGURE writeback_granted_ahead %0d", asked);
+      for (int c = 0; c < CAUSES; c++) begin
+        $display("FIGURE writeback_buffer_wait_%s %0d", CAUSE_NAMES[c], asked_by_cause[c]);
+      end
+    end
     failed = 0;
     if (measured == 0) begin
       $display("writeback: FAIL no PRB was measured");
@@ -633,7 +767,8 @@ module writeback_reader_tap
   input logic clk,
   input logic prb_valid,
   input prb_t prb,
-  input logic prb_ready
+  input logic prb_ready,
+  input logic walk_read
 );
 
   int port;
@@ -649,6 +784,9 @@ module writeback_reader_tap
       writeback_probe_pkg::reader_valid[port] = (prb_valid === 1'b1);
       writeback_probe_pkg::reader_ready[port] = (prb_ready === 1'b1);
       writeback_probe_pkg::reader_prb[port] = prb;
+      if (walk_read === 1'b1) begin
+        writeback_probe_pkg::walk_read(port, writeback_probe_pkg::core_edge + 1);
+      end
     end
   end
 
@@ -689,8 +827,14 @@ module writeback_combiner_tap
   input logic [PORTS-1:0]        in_valid,
   input logic [PORTS-1:0]        in_taken,
   input logic [PORTS-1:0][9:0]   in_slot,
+  input logic [3:0]              lane_busy,
   input logic                    take_release,
-  input release_op_t             rop_head
+  input logic                    take_reader,
+  input logic                    op_release,
+  input logic [9:0]              op_slot,
+  input logic [PORTS-1:0]        ask_pending,
+  input logic [PORTS-1:0][1:0]   ask_pair,
+  input logic [PORTS-1:0]        ask_granted
 );
 
   logic                  sampled_rst_n;
@@ -699,11 +843,20 @@ module writeback_combiner_tap
   logic [PORTS-1:0]      sampled_valid;
   logic [PORTS-1:0]      sampled_taken;
   logic [PORTS-1:0][9:0] sampled_slot;
+  logic [3:0]            sampled_lane_busy;
   logic                  sampled_release;
-  logic [9:0]            sampled_release_slot;
+  logic                  sampled_reader;
+  logic                  sampled_op_release;
+  logic [9:0]            sampled_op_slot;
+  logic [PORTS-1:0]      sampled_ask_pending;
+  logic [PORTS-1:0][1:0] sampled_ask_pair;
+  logic [PORTS-1:0]      sampled_ask_granted;
 
   initial begin
     writeback_probe_pkg::configure();
+`ifdef WRITEBACK_GRANT_AHEAD
+    writeback_probe_pkg::grant_ahead = 1;
+`endif
   end
 
   // Sample with the design at the rising edge
@@ -714,14 +867,22 @@ module writeback_combiner_tap
     sampled_valid = in_valid;
     sampled_taken = in_taken;
     sampled_slot = in_slot;
+    sampled_lane_busy = lane_busy;
     sampled_release = (take_release === 1'b1);
-    sampled_release_slot = rop_head.slot;
+    sampled_reader = (take_reader === 1'b1);
+    sampled_op_release = (op_release === 1'b1);
+    sampled_op_slot = op_slot;
+    sampled_ask_pending = ask_pending;
+    sampled_ask_pair = ask_pair;
+    sampled_ask_granted = ask_granted;
   end
 
   // Resolve at the falling edge, after every tap has posted the rising edge
   always @(negedge clk) begin
     writeback_probe_pkg::settle(sampled_rst_n, sampled_sweep, sampled_load, sampled_valid, sampled_taken,
-                                sampled_slot, sampled_release, sampled_release_slot);
+                                sampled_slot, sampled_lane_busy, sampled_release, sampled_reader,
+                                sampled_op_release, sampled_op_slot, sampled_ask_pending, sampled_ask_pair,
+                                sampled_ask_granted);
   end
 
   final begin
@@ -740,12 +901,24 @@ bind eb_ram writeback_buffer_tap u_writeback_tap (
   .raddr (raddr)
 );
 
+// A reader granted ahead of its last-word read holds a PRB in its register for one cycle
+`ifdef WRITEBACK_GRANT_AHEAD
 bind port_reader writeback_reader_tap u_writeback_tap (
   .clk       (clk),
   .prb_valid (prb_valid),
   .prb       (prb),
-  .prb_ready (prb_ready)
+  .prb_ready (1'b1),
+  .walk_read (walk_read)
 );
+`else
+bind port_reader writeback_reader_tap u_writeback_tap (
+  .clk       (clk),
+  .prb_valid (prb_valid),
+  .prb       (prb),
+  .prb_ready (prb_ready),
+  .walk_read (1'b0)
+);
+`endif
 
 bind bank_ram writeback_bank_tap u_writeback_tap (
   .clk  (clk),
@@ -754,6 +927,7 @@ bind bank_ram writeback_bank_tap u_writeback_tap (
   .addr (addr)
 );
 
+`ifdef WRITEBACK_GRANT_AHEAD
 bind combiner writeback_combiner_tap u_writeback_tap (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -762,6 +936,31 @@ bind combiner writeback_combiner_tap u_writeback_tap (
   .in_valid     (in_valid),
   .in_taken     (in_taken),
   .in_slot      (in_slot),
+  .lane_busy    (lane_busy),
   .take_release (take_release),
-  .rop_head     (rop_head)
+  .take_reader  (take_reader),
+  .op_release   (op_valid && op_release),
+  .op_slot      (op_slot),
+  .ask_pending  (ask_pending),
+  .ask_pair     (ask_pair),
+  .ask_granted  (reader_grant & {PORTS{take_reader}})
 );
+`else
+bind combiner writeback_combiner_tap u_writeback_tap (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .sweep        (sweep),
+  .in_load      (in_load),
+  .in_valid     (in_valid),
+  .in_taken     (in_taken),
+  .in_slot      (in_slot),
+  .lane_busy    (lane_busy),
+  .take_release (take_release),
+  .take_reader  (take_reader),
+  .op_release   (op_valid && op_release),
+  .op_slot      (op_slot),
+  .ask_pending  ('0),
+  .ask_pair     ('0),
+  .ask_granted  ('0)
+);
+`endif
