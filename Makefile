@@ -219,7 +219,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stage_times.txt
 
 # Own checks
-.PHONY: check-xprop check-scan check-slvt check-counters check-match check-list check-writeback
+.PHONY: check-xprop check-scan check-slvt check-counters check-match check-list check-stats check-writeback
 check-xprop: $(NETLIST)
 	scripts/check_xprop.sh
 	scripts/check_xprop.sh --netlist $(NETLIST)
@@ -257,6 +257,15 @@ check-list:
 	sby -f -d $(BUILD)/list_formal tb/list_formal.sby > $(BUILD)/list_formal.log 2>&1 \
 	  || { tail -5 $(BUILD)/list_formal.log; exit 1; }
 	@grep 'DONE' $(BUILD)/list_formal.log
+
+# Quantile bin and histogram port of the arrival statistics, proved by induction
+# The proof shows that the quantile bin is read only after a full load, and that
+# each histogram read is written back before any read uses its word.
+check-stats:
+	@mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/stats_formal tb/stats_formal.sby > $(BUILD)/stats_formal.log 2>&1 \
+	  || { tail -5 $(BUILD)/stats_formal.log; exit 1; }
+	@grep 'DONE' $(BUILD)/stats_formal.log
 
 # Write-back latency of every PRB without bank conflict, from the read edge of its
 # last buffer word to its bank write, on RTL with a probe bound in
@@ -650,15 +659,15 @@ ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
 ECO2_PATCHES    := eco/read_ahead.patch eco/frame_rules.patch
 ECO2_RTL_FILES  := $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(RTL_FILES))
 ECO2_NETLIST    := $(ECO2_SYNTH_DIR)/ul_cwm.v
-ECO2_COPIED     := rtl tb model tests/cases
-ECO2_SOURCES    := $(RTL_FILES) $(sort $(wildcard tb/* model/*.py tests/cases/*))
+ECO2_COPIED     := rtl tb model design.json
+ECO2_SOURCES    := $(RTL_FILES) design.json $(sort $(wildcard tb/* model/*.py))
 
 # Units that the frame-rule patch changes, and their registers that keep their
 # meaning for the other units
 # The match is by function, and these patterns only judge the endpoints whose
 # random patterns are nearly all equal (wide compares and constants).
 ECO2_UNITS := g_port[*].u_rx_parser.* g_port[*].u_port_reader.* g_port[*].u_eb_read.* g_port[*].u_eb_write.* \
-              u_config_ctrl.* u_combiner.*
+              u_config_ctrl.* u_combiner.* u_hub.u_window_table.*
 ECO2_KEPT  := $(ECO_KEPT)
 ECO2_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_*.lib*
 
@@ -667,16 +676,21 @@ eco2-rtl: $(ECO2_DIR)/rtl.sha
 eco2-synth: $(ECO2_NETLIST)
 eco2: $(ECO2_LAYOUT_DIR)/6_final.gds
 
-# Patched copy of the RTL, testbench, model and cases
+# Patched copy of the RTL, testbench, model and design file
+# The bench's cases are generated from the patched model into the copy, and the
+# patched design file is kept beside it as design_source.json.
 $(ECO2_DIR)/rtl.sha: $(ECO2_SOURCES) $(ECO2_PATCHES) FORCE
 	$(update_stamp)
 	@if [ ! -d $(ECO2_RTL_DIR) ] || [ $@ -nt $(ECO2_RTL_DIR) ]; then \
-	  rm -rf $(addprefix $(ECO2_DIR)/,$(ECO2_COPIED)) && mkdir -p $(ECO2_DIR)/tests && \
+	  rm -rf $(addprefix $(ECO2_DIR)/,$(ECO2_COPIED) tests design_source.json) && mkdir -p $(ECO2_DIR)/tests && \
 	  for folder in $(ECO2_COPIED); do cp -r $$folder $(ECO2_DIR)/$$folder || exit 1; done && \
 	  for patch in $(ECO2_PATCHES); do \
 	    echo "ECO 1.2: applying $$patch"; \
 	    patch -s -p1 -d $(ECO2_DIR) < $$patch || exit 1; \
-	  done; \
+	  done && \
+	  mv $(ECO2_DIR)/design.json $(ECO2_DIR)/design_source.json && \
+	  echo "ECO 1.2: generating the bench cases, log in $(ECO2_DIR)/gen_cases.log" && \
+	  python3 $(ECO2_DIR)/model/gen_cases.py --out $(ECO2_DIR)/tests/cases > $(ECO2_DIR)/gen_cases.log 2>&1 || exit 1; \
 	  touch $(ECO2_RTL_DIR); \
 	fi
 
@@ -756,10 +770,10 @@ update-eco2-views: eco2-views
 # Own checks of the 1.2 database
 # The proofs of the units that the frame rules change (the event counters and
 # the port reader's context list) run on the 1.2 RTL and harnesses, in copies
-# of their SymbiYosys files that point at build/eco2. The match pipeline's
-# proof is that of 1.0.
+# of their SymbiYosys files that point at build/eco2. The proofs of the match
+# pipeline and the arrival statistics are those of 1.0, whose units 1.2 keeps.
 ECO2_OWN_CHECKS := eco2-check-floorplan eco2-check-xprop eco2-check-slvt eco2-check-scan eco2-check-counters \
-                   check-match eco2-check-list eco2-eqcheck eco2-clock-report eco2-gray-report \
+                   check-match check-stats eco2-check-list eco2-eqcheck eco2-clock-report eco2-gray-report \
                    eco2-worst-paths eco2-check-writeback
 ECO2_REPORTS    := FINAL_NETLIST=$(ECO2_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(ECO2_LAYOUT_DIR)/6_final.spef \
                    REPORT_DIR=$(ECO2_LAYOUT_DIR)
@@ -810,9 +824,9 @@ eco2-check-writeback:
 # Design file of 1.2 for sign-off
 # The RTL, bench and cases come from the patched copy, and every run is told
 # where its cases are. The buffer-fill run keeps 1.1's longer core period.
-$(ECO2_DIR)/design.json: design.json $(ECO2_DIR)/rtl.sha Makefile
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/rtl.sha Makefile
 	python3 -c 'import json; \
-	  design = json.load(open("design.json")); \
+	  design = json.load(open("$(ECO2_DIR)/design_source.json")); \
 	  moved = lambda name: "$(ECO2_DIR)/" + name if name.split("/")[0] in ("rtl", "tb", "model") or name.startswith("tests/cases") else name; \
 	  design["files"] = [moved(name) for name in design["files"]]; \
 	  bench = design["bench"]; \

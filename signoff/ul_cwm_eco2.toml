@@ -56,8 +56,8 @@ model = ["models/fakeram7_128x64.sv"]
 scheme = "synchroniser"
 from = ["g_port*.u_eb_write.wptr_gray*"]
 to = ["g_port*.u_eb_read.u_wptr_sync.stage1*"]
-gated_by = ["g_port*.u_eb_read.hold"]
-reason = "Gray-coded write pointer from rx_clkN into core_clk"
+gated_by = ["g_port*.u_eb_read.hold", "g_port*.u_eb_read.hold_cycles*"]
+reason = "Gray-coded write pointer from rx_clkN into core_clk; the read side clears it from the sixth cycle of its hold"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -176,6 +176,21 @@ build = "tclsh tests/faults/edit_netlist.tcl build/eco2/layout/6_final.v drive o
 command = "make --no-print-directory eco2-eqcheck"
 says = "FAIL eco2_final netlist against the RTL: not equivalent"
 needs = ["build/eco2/synth/ul_cwm.v", "build/eco2/synth/stages/*", "build/eco2/layout/6_final.v", "build/eco2/rtl/*"]
+
+# The statistics proof covers the arrival statistics, which 1.2 keeps.
+[[fault]]
+name = "hist_sweep_reads"
+patch = "tests/faults/hist_sweep_reads.patch"
+command = "make --no-print-directory check-stats"
+says = "DONE (FAIL"
+
+# The quantile bin is first read after a whole epoch, far beyond the base
+# case, so this fault fails the induction step alone.
+[[fault]]
+name = "quantile_found_kept"
+patch = "tests/faults/quantile_found_kept.patch"
+command = "make --no-print-directory check-stats"
+says = "failed assertion"
 
 # Hand-off views of the 1.2 database
 # make eco2-views writes them, and make update-eco2-views copies the abstract
