@@ -774,7 +774,7 @@ update-eco2-views: eco2-views
 # pipeline and the arrival statistics are those of 1.0, whose units 1.2 keeps.
 ECO2_OWN_CHECKS := eco2-check-floorplan eco2-check-xprop eco2-check-slvt eco2-check-scan eco2-check-counters \
                    check-match check-stats eco2-check-list eco2-eqcheck eco2-clock-report eco2-gray-report \
-                   eco2-worst-paths eco2-check-writeback
+                   eco2-worst-paths eco2-check-writeback eco2-check-flush-long
 ECO2_REPORTS    := FINAL_NETLIST=$(ECO2_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(ECO2_LAYOUT_DIR)/6_final.spef \
                    REPORT_DIR=$(ECO2_LAYOUT_DIR)
 ECO2_FORMAL     := counters list
@@ -820,6 +820,12 @@ eco2-worst-paths:
 
 eco2-check-writeback:
 	scripts/check_writeback.sh --rtl $(ECO2_RTL_DIR) --out $(BUILD)/writeback/eco2
+
+# Port resets with long frames in the buffer, a case that the sign-off runs leave
+# out because it fails on the 1.2 RTL (listed in signoff/pending)
+eco2-check-flush-long: $(ECO2_DIR)/design.json
+	scripts/check_case.sh --design $(ECO2_DIR)/design.json --out $(BUILD)/case/flush_long \
+	  --plusargs "+test=flush_long +cases=$(ECO2_DIR)/tests/cases +period_ns=1.5"
 
 # Design file of 1.2 for sign-off
 # The RTL, bench and cases come from the patched copy, and every run is told
