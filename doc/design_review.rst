@@ -294,12 +294,15 @@ parked. The change was reviewed in the same way before its RTL.
      - medium
      - Traffic that opens a new context with every header from every port
        (one-port streams with distinct keys) needs a header every 3.8 cycles,
-       while a new context takes about 9.
-     - Stated in the specification as a limit: one new context every 8 cycles
-       or more; headers beyond that wait in the buffer. Listed as open.
-     - ``linerate_new`` (the traffic at 3.79 core cycles a header): on the
-       release 1.1 RTL with 12 contexts no frame is lost, because the table
-       admits 192 of the 2,048 headers and drops the rest as ``DROP_TABLE``
+       while a new context takes about 10.
+     - Open. A context holds its entry until its frame's status, so this
+       traffic would hold about 68 contexts, against the 12 of the table,
+       and the release engine and chunk pool bound it too (specification,
+       New contexts at line rate). The block admits while an entry is free
+       or closed, drops the rest as ``DROP_TABLE`` and loses no frame. No
+       ECO can make it fit.
+     - ``linerate_new``: 192 of 2,048 headers admitted, 1,856 dropped,
+       0 frames lost, on 1.1 and 1.2
    * - H11
      - medium
      - An admit also sets the joined, outstanding and, for a correction
@@ -449,11 +452,13 @@ run checks them.
      - Two ports' PRBs reach their input registers at the same edge, and the
        arbiter takes one of them a cycle later, so it is written at E8 with
        its bank pair free.
-     - Not changed: the banks take one operation a cycle, and the
-       specification counts a wait at the arbiter as a bank conflict. Listed
-       as a limit.
-     - ``make check-writeback`` counts only PRBs taken in the cycle after
-       they enter the input register (2,505 of 14,912 left out in run 12)
+     - Release 1.2: the arbiter grants each PRB four edges ahead of its
+       operation register, and the reader reads the last word in the cycle
+       of its grant, so a wait at the arbiter, a bank pair conflict
+       included, is spent while the word is still in the buffer.
+     - ``make eco2-check-writeback``: 0 of 14,912 PRBs left out and 7 cycles
+       at most, against 2,505 left out on 1.1 (1,369 pair, 733 port, 403
+       release)
    * - A5
      - medium
      - With a fast result, the PRB reads of a 273-PRB section would overtake
@@ -469,8 +474,9 @@ run checks them.
      - Release 1.2: every unit not received whole is written as 0x000C_0000,
        which ends the frame's sections where a header is read (specification,
        Fill).
-     - assertion that no request carries the fill unit; ``errors`` (the
-       fill in a cut PRB); no bench run cuts a frame at a header
+     - assertion that no request carries the fill unit; ``errors`` and
+       ``overflow`` (no packet for a section that no RU sent; both fail on
+       1.1)
    * - A7
      - medium
      - A full buffer at a frame's descriptor leaves the parser's behaviour
@@ -478,7 +484,9 @@ run checks them.
      - Release 1.2: no fault in alignment. A full buffer at the descriptor
        drops the frame whole and counts it lost, W is never 0, and a
        descriptor is read only after a status. Now specified.
-     - assertion that no descriptor read has W = 0; ``buffer_fill``
+     - assertion that no descriptor read has W = 0; ``overflow`` (frames
+       dropped whole at a full buffer, alignment kept) and ``errors`` (frames
+       with no section)
    * - A8
      - medium
      - A port reset empties complete frames waiting behind the reader's
@@ -488,7 +496,9 @@ run checks them.
        removed frame in PORTn_RESET_FLUSHED, and a frame cut before its
        descriptor goes to PORTn_DROPPED through the next status (specification,
        Flush walk).
-     - ``resets`` (the reader's frame); no bench run leaves frames behind it
+     - ``resets``, ``flush`` (frames queued behind the reader; fails on 1.1)
+       and ``flush_long`` (long frames, 9 frames queued), whose counts are
+       exact (see B11)
    * - A9
      - low
      - A reset in the middle of a dropped section's PRB count leaves
@@ -544,3 +554,106 @@ run checks them.
      - The one read port shared by the walk and the PRB reads.
      - About a third of the cycles are used at line rate; PRB reads go first.
      - the ``linerate`` cases
+
+Review of release 1.2
+---------------------
+
+The changes of release 1.2 (the fill, the flush walk and its handshake, the
+grant ahead of the last-word read, the closed context that waits for its
+commit, and the analysis of new contexts at line rate) were reviewed from
+the requirements, the specification and the change alone, before the
+release's layout. Row B11 was found afterwards by a bench case written for
+rows B1 and B2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - A walk from descriptor to descriptor on 7-bit word pointers would
+       move past a frame of 130 words to p + 2 modulo 128, below the write
+       pointer, and read a PRB word as a descriptor.
+     - No fault in the RTL: a frame of 64 words or more ends the walk,
+       because no descriptor behind it can be in the buffer.
+     - ``flush_long`` (frames of 130 and 1,026 words at the reset): counts
+       exact
+   * - B2
+     - medium
+     - The write side waits for the whole walk, so the port takes its first
+       frame later than 16 rx cycles after a short reset when many frames
+       are queued.
+     - The interface states that a walk longer than the handshake delays
+       the resume.
+     - ``flush_long``: first frame at rx edge 13, and 33 with 9 frames
+       queued
+   * - B3
+     - medium
+     - A PRB cut by the fill is combined with the fill's bytes at its own
+       exponent, which adds large values where 1.1 added zeros.
+     - Accepted: the section is released errored. The values are stated in
+       the specification.
+     - ``errors`` (the cut PRB of section 4)
+   * - B4
+     - medium
+     - A context released at its deadline with a frame status outstanding
+       becomes closed, is taken by a new key, and meets the old commit
+       again once its two-bit generation wraps.
+     - A closed context that waits for a commit is neither taken nor freed
+       until the commit is in. A same-cycle write of a new context already
+       wins over the old context's commit.
+     - ``reopen`` (fails without the fix)
+   * - B5
+     - low
+     - The figures of the new-context analysis: decide about 10 cycles, not
+       9, and the release time stated twice differently.
+     - Corrected in the specification. The conclusion holds.
+     - review of the text
+   * - B6
+     - low
+     - The specification sampled the write pointer four cycles into the
+       hold, the RTL five.
+     - The specification says five, with the reason.
+     - ``flush``, ``flush_long``
+   * - B7
+     - low
+     - The first words of a PRB leave the buffer earlier than its last one,
+       so seven cycles hold from the last word only.
+     - The specification counts from the last word's read, as the
+       requirements' contribution leaves the buffer with it.
+     - ``make eco2-check-writeback``
+   * - B8
+     - none
+     - The handshake at every reset length, a port or core reset during the
+       walk, and the write side's resume.
+     - Holds: no pointer jump is sampled, and no word is read while it is
+       written.
+     - ``resets``, ``flush``, ``flush_long``
+   * - B9
+     - none
+     - The grant ahead: three requesters in one cycle, a pair turning busy
+       between grant and write, back-to-back hits, a reset in between.
+     - Holds: the grant-to-write distance is fixed and checked.
+     - the ``linerate`` cases, ``workload``
+   * - B10
+     - none
+     - The fill: a real header equal to the fill unit, a cut inside a
+       header, W of 0 or 1; the hub at a full table: one key from two ports
+       in consecutive cycles, case S1, an empty pool, a core reset during a
+       reservation.
+     - Holds. A real header equal to the fill unit ends its frame's
+       sections, as specified.
+     - ``errors``, ``linerate_new``, ``pool``, ``resets``
+   * - B11
+     - medium
+     - After a 40 ns reset of port 1 with a long frame in its buffer, the
+       first frame that the port takes is dropped as ``PORTn_NO_TIME``,
+       where the interface says it is taken normally.
+     - Open: the cause is not yet found. Listed in ``signoff/pending``.
+     - ``make eco2-check-flush-long`` (fails)
+

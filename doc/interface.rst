@@ -151,8 +151,10 @@ whole is replaced by the fill unit, the last partial unit of a short frame
 included. A section header position that holds the fill unit ends the
 frame's sections: no section is requested or counted from the fill. The
 PRBs of a section whose header arrived whole are combined as before, those
-in the fill with the fill's bytes (exponent 0; as a PRB the unit reads 0x00,
-0x0C, 0x00, 0x00). A section header of 0x000C_0000 sent by an RU ends the
+in the fill with the fill's bytes (0x00, 0x0C, 0x00, 0x00 in each unit), at
+the PRB's own exponent where its first unit arrived and at exponent 0
+otherwise, so the sums of such an errored section are not those of the
+PRBs received. A section header of 0x000C_0000 sent by an RU ends the
 sections in the same way and is not counted as skipped. A frame that starts
 while the fill is still being written is dropped whole and counted in
 ``PORTn_DROPPED``. A frame whose descriptor finds the port's buffer full is

@@ -288,8 +288,13 @@ because the frame ended or a word met a full buffer, up to unit W - 1, is
 written as 0x000C_0000. This is the unit that a cut header, a cut PRB and a
 lost word all become. The partial unit at the end of a short frame is included, so
 its received bytes are replaced too. Read as a header, the fill unit has rb
-and symInc set, so no reader rule could request it. Read as PRB bytes it has
-an exponent of 0 and small mantissas.
+and symInc set, so no reader rule could request it. Read as PRB bytes it is
+not small: a PRB wholly in the fill decodes at exponent 0 to I0 = 24,
+I2 = -128, Q3 = 12, Q5 = 192, I7 = 6, I9 = 96 and Q10 = 3, and a PRB cut after
+its first unit keeps its own exponent, so at exponent 7 the fill adds up to
+-16,384 (I2), +24,576 (Q5) and +12,288 (I9) to the sums. Release 1.1 added
+zeros there. Such a section is always released with the errored flag, and
+its sums carry these values.
 
 The reader takes a section header equal to 0x000C_0000 as the start of the
 fill. It ends the frame's sections there and passes the units up to the
