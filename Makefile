@@ -881,5 +881,12 @@ CI_ECO2_LANE_B := eco2-check-scan eco2-eqcheck eco2-check-xprop eco2-check-write
 $(CI_DIR)/eco2-signoff-function.status: $(CI_DIR)/eco-signoff-function.status $(CI_DIR)/eco2-layout.status
 $(CI_DIR)/eco2-layout.status: $(CI_DIR)/eco-layout.status
 $(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco2-layout.status
+
+# The layout checks of the three designs run one after another
+# Each one's routing check runs a detailed-route session a tile and job, and
+# the three side by side ran the machine's 47 GB out of memory in the CI dry
+# run of commit d46f359.
+$(CI_DIR)/eco-signoff-layout.status: $(CI_DIR)/signoff-layout.status
+$(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco-signoff-layout.status
 $(call ci_chain,eco2-layout $(CI_ECO2_LANE_A))
 $(call ci_chain,eco2-layout $(CI_ECO2_LANE_B))
