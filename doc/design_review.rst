@@ -581,8 +581,7 @@ rows B1 and B2.
        pointer, and read a PRB word as a descriptor.
      - No fault in the RTL: a frame of 64 words or more ends the walk,
        because no descriptor behind it can be in the buffer.
-     - ``flush_long`` (frames of 130 and 1,026 words at the reset): counts
-       exact
+     - ``flush_long`` (frames of 130 and 1,026 words at the reset)
    * - B2
      - medium
      - The write side waits for the whole walk, so the port takes its first
@@ -653,7 +652,13 @@ rows B1 and B2.
      - medium
      - After a 40 ns reset of port 1 with a long frame in its buffer, the
        first frame that the port takes is dropped as ``PORTn_NO_TIME``,
-       where the interface says it is taken normally.
-     - Open: the cause is not yet found. Listed in ``signoff/pending``.
-     - ``make eco2-check-flush-long`` (fails)
-
+       where the interface says it is taken normally. The port reset
+       clears the port's ToD copy, which qualifies again about 13 rx cycles
+       after the release, while the buffer handshake ends at 7 (1.1) or 10
+       (1.2). Releases 1.0 and 1.1 have the same fault.
+     - Open. Found fix: the port reset no longer resets the port's ToD copy,
+       which only a ToD reset must clear. With it ``flush_long`` and every
+       bench run pass on RTL, but the ECO with it missed setup in the
+       flow's estimate (-13.2 and -15.7 ps in two tries), so 1.2 does not
+       carry it.
+     - ``make eco2-check-flush-long`` (fails; ``signoff/pending``)
