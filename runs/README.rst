@@ -25,6 +25,9 @@ Run    Stage reached  Commit                  WNS ps    TNS ns       Hold ps  Ov
 16     sign-off, 1.0  b759879                 +17.3     0            +1.3     25 (grt)  0      44,346
 16     sign-off, ECO  3496225                 +11.1     0            +2.7     385 (grt) 0      43,027
 17     release, ECO   3496225                 +11.1     0            +2.7     385 (grt) 0      43,027
+18     mutants, RTL   5a53325..5618d40        n/a       n/a          n/a      n/a       n/a    n/a
+19     RTL, A4        902ed71..b36bda5        n/a       n/a          n/a      n/a       n/a    n/a
+20     sign-off, 1.2  d46f359                 +8.9      0            +1.3     301 (grt) n/a    n/a
 =====  =============  ======================  ========  ===========  =======  ========  =====  ==========
 
 Run 01 is at 48 contexts, run 02 at 12. Run 09's figures are the flow's
@@ -36,3 +39,7 @@ check and the mutant check on RTL. Run 14's figures are the sign-off's
 layout checks of its last trial before the cones were copied whole, and run
 16's ECO row those of the final ECO; its overflow is that of the ECO's global
 route over the whole design, which detailed routing cleared.
+Runs 18 and 19 ran the bench, the mutant check and the write-back check on
+RTL. Run 20's slack is the sign-off's, from ``--only slack`` on its layout;
+its sign-off stopped at a failed ``equiv`` before ``drc`` and before the area
+figures.
