@@ -9,9 +9,9 @@ the RTL and bench patch ``eco/frame_rules.patch``, applied after
 ``eco/read_ahead.patch``, the function match of ``flow/eco_diff.py``, the
 repair kept to new cells (``ECO_REPAIR_SCOPE=new``), the configuration
 ``signoff/ul_cwm_eco2.toml`` and the views in ``views/eco2/``. It is **not
-signed off**. Its sign-off (run 20) failed ``equiv``: the ECO's final netlist
-differs from the synthesized netlist in 25 registers of the combiner and the
-counters. The release bars (``--release``) were not run.
+signed off**. Its sign-off (run 20) failed ``equiv``: the ECO's netlist edit
+clocked 25 new registers of the combiner and the counters from leaves below
+clock gates. The release bars (``--release``) were not run.
 
 What changed
 ------------
@@ -53,8 +53,9 @@ The integration notes still give release 1.1's figures.
 Open
 ----
 
-- The ECO's final netlist differs from the synthesized one (sign-off
-  ``equiv``); run 20 records the cause and the next ECO.
+- The ECO's netlist edit clocked 25 new registers from gated clock leaves,
+  so the final netlist differs from the synthesized one (sign-off
+  ``equiv``); run 20 records the cause and the fix, which is not applied.
 - A port reset drops the first frame after it as ``PORTn_NO_TIME`` (B11), as
   in releases 1.0 and 1.1; the fix is found and not applied.
 - New contexts at line rate (H10) stay a limit of the 12-entry table.

@@ -137,11 +137,23 @@ SHA-256 d9bd4a0b..., from nothing). It passed 17 checks and failed one::
            u_combiner.ask_pair[1], u_combiner.ask_pending[0], u_combiner.ask_pending[2],
            u_combiner.plan_pair[0], u_combiner.plan_pair[1] and 20 more
 
-The registers are the arbiter's new request and plan registers, the release
-delay line of the combiner and bits of the counters' values. They are new or
-changed registers whose cones the function match copied only down to layout
-nets that it judged equal, so those nets were not equal in the final
-netlist, and the ECO is wrong there. The run was stopped after ``equiv``,
+The registers are 25 of the 362 registers that 1.2 adds: the arbiter's new
+request and plan registers, the combiner's release delay line and bits of the
+new counters. Their D inputs are right: random patterns and the SMT solver
+find each equal to the 1.2 netlist's, and the layout nets that the copies
+took over are inverters of registers that both netlists share. Their clocks
+are wrong. The netlist edit clocks each new register from the nearest leaf of
+its clock, and names a leaf's clock with the scan rules' walk back to a clock
+port, which passes through a clock gate. The 25 registers therefore landed
+on leaves below the clock gates of window-table entries 0, 2 and 10 and of
+the arrival statistics (for example ``u_combiner.plan_pair[0]`` on
+``clknet_leaf_4__033111_``, behind ``g_ctx[2].u_entry.u_cg``), so they hold
+their value whenever those gates are off. The fault was already in the
+netlist edit's output. The fix is to skip, in the leaf search of
+``flow/eco_netlist.tcl``, every leaf whose path to the clock port passes a
+clock gate, and to stop the edit if a new register of a port clock still
+lands on one. It was found after this run and is not applied, because no
+time remained to route and sign off the corrected layout. The run was stopped after ``equiv``,
 before ``power``, ``ir``, ``drc``, ``routing``, ``gatesim``, ``rtl``,
 ``mutants`` and the rest, which did not run on this layout in the full run.
 The same layout and patch passed ``signoff run --only slack`` (setup +8.9 ps
@@ -155,9 +167,8 @@ changed units afresh, it found 21,283 of 31,634 endpoints changed (3,636 of
 them outside the units) and would have copied 66,596 cells, about half of the
 block, into a layout at 65% utilization. Its netlist edit stopped at one of
 the four registers that the patch removes (``FLW-0060: no cell port in the
-layout``), so no layout was made. A correct 1.2 layout therefore needs the
-function match to be fixed where it takes over a layout net, which was not
-done here; 1.2 is not signed off.
+layout``), so no layout was made. It was tried before the cause above was
+found, and the function match itself turned out to be right.
 
 CI
 --
