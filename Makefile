@@ -717,7 +717,7 @@ $(ECO2_DIR)/patch.tcl: $(ECO2_DIR)/patch.sha
 # Netlist edit, placement of the new cells, their clocks and scan
 # ECO_REPAIR_SCOPE=new keeps the repair of the stages after it to the new
 # cells, which the netlist edit lists.
-ECO2_ENV := LAYOUT_DIR=$(ECO2_LAYOUT_DIR) ECO_REPAIR_SCOPE=new
+ECO2_ENV := LAYOUT_DIR=$(ECO2_LAYOUT_DIR) ECO_REPAIR_SCOPE=new ECO_UNGATED_LEAVES=1
 
 $(ECO2_LAYOUT_DIR)/eco_1_netlist.sha: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO2_DIR)/patch.tcl $(PLACE_SCRIPTS) flow/eco_netlist.tcl FORCE
 	$(update_stamp)

@@ -376,7 +376,42 @@ check_placement -verbose
 
 # Clock each new register from the nearest leaf of its clock
 # A leaf is the output net of a tree buffer that drives flop clock pins of that
-# clock; the register takes the leaf whose buffer stands nearest.
+# clock; the register takes the leaf whose buffer stands nearest. With
+# ECO_UNGATED_LEAVES set to 1, a leaf whose path to its clock port passes a
+# clock gate is left out: a new register clocked by the port must not take the
+# gate's enable. 1.1 was built without it and keeps its leaves.
+proc gated_clock_leaf {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm ENA] ne "NULL"} {
+      return 1
+    }
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set iterm $next
+  }
+  utl::error FLW 72 "ECO: clock path of [[$iterm getInst] getName] deeper than 64 cells."
+}
+set ungated_only [expr {[info exists ::env(ECO_UNGATED_LEAVES)] && $::env(ECO_UNGATED_LEAVES) eq "1"}]
+set gated_leaves 0
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst] && ![string match DFFHQN* [[$inst getMaster] getName]]} {
@@ -390,8 +425,16 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} {
     continue
   }
+  if {$ungated_only && [gated_clock_leaf [$inst findITerm CLK]]} {
+    dict set leaves [$net getName] [list $net "" 0 0]
+    incr gated_leaves
+    continue
+  }
   set port [scan_clock_port [$inst findITerm CLK]]
   dict set leaves [$net getName] [list $net $port {*}[[$driver getInst] getLocation]]
+}
+if {$ungated_only} {
+  puts "ECO: $gated_leaves gated clock leaves left out"
 }
 foreach entry $eco_new_registers {
   lassign $entry name master clock_kind clock_source region
