@@ -4,7 +4,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tools/eqcheck.sh --name NAME --netlist FILE --stages DIR --out DIR [--scan] [--budget SECONDS]" >&2
+  echo "usage: tools/eqcheck.sh --name NAME --netlist FILE --stages DIR --out DIR [--scan] [--budget SECONDS] [--golden NETLIST]" >&2
   exit 2
 }
 
@@ -15,6 +15,7 @@ out_root=""
 scan=0
 budget=1800
 threads=4
+golden=""
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -24,14 +25,20 @@ while [ $# -gt 0 ]; do
     --out)     out_root="$2"; shift 2 ;;
     --scan)    scan=1; shift ;;
     --budget)  budget="$2"; shift 2 ;;
+    --golden)  golden="$2"; shift 2 ;;
     *)         usage ;;
   esac
 done
 [ -n "$name" ] && [ -n "$netlist" ] && [ -n "$stages" ] && [ -n "$out_root" ] || usage
 
+# The golden is the RTL, or with --golden a netlist that an earlier run proved
+# equal to it (the synthesized netlist), so that the two proofs chain
+against="the RTL"
+[ -n "$golden" ] && against="the synthesized netlist"
+
 fail() {
   echo "eqcheck $name: $1"
-  echo "FAIL $name netlist against the RTL: $1"
+  echo "FAIL $name netlist against $against: $1"
   exit 1
 }
 
@@ -40,6 +47,7 @@ for tool in gatesyn eqcheck tclsh; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 [ -s "$netlist" ] || fail "no netlist at $netlist"
+[ -z "$golden" ] || [ -s "$golden" ] || fail "no golden netlist at $golden"
 [ -s "$stages/hints.lec" ] || fail "no synthesis stages in $stages"
 [ -n "${RTL_FILES:-}" ] || fail "RTL_FILES is not set"
 [ -n "${FLOW_SETTINGS:-}" ] || fail "FLOW_SETTINGS is not set"
@@ -51,6 +59,7 @@ mkdir -p "$out_root/$name/in" || fail "cannot make $out_root/$name"
 work="$(realpath "$out_root/$name")"
 netlist="$(realpath "$netlist")"
 stages="$(realpath "$stages")"
+[ -n "$golden" ] && golden="$(realpath "$golden")"
 rm -f "$work"/in/* "$work"/job.yaml "$work"/report.json "$work"/eqcheck.log "$work"/run.log
 echo "eqcheck $name: $netlist"
 echo "eqcheck $name: working in $work"
@@ -66,22 +75,40 @@ top="$(sed -n 1p <<< "$settings")"
 read -r -a libraries <<< "$(sed -n 2p <<< "$settings")"
 [ "${#libraries[@]}" -gt 0 ] || fail "no Liberty files in $FLOW_SETTINGS"
 
-# Write the reference of the RTL
-# Scan exists only in the layout, so its output is taken off both sides there.
-reference_options=(--top "$top" --threads "$threads" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
-for library in "${libraries[@]}"; do
-  reference_options+=(--lib "$library")
-done
-if [ "$scan" -eq 1 ]; then
-  reference_options+=(--remove-port scan_out)
+# Write the reference
+# With --golden, the golden netlist is copied below the working folder; with
+# scan, its scan_out port is turned into the unread wire scan_out_cut, as in
+# the layout's netlist below. Otherwise the reference of the RTL is written.
+if [ -n "$golden" ]; then
+  echo "eqcheck $name: golden netlist $golden"
+  if [ "$scan" -eq 1 ]; then
+    sed -e '/^module /,/);/{s/, *scan_out *)/)/;s/, *scan_out *,/,/;s/^\( *\)scan_out *, */\1/}' \
+        -e 's/^\( *\)output *\(\[[0-9]*:0\]\)\? *scan_out;/\1wire \2 scan_out_cut;/' \
+        -e '/^ *assign *scan_out\[/d' -e 's/(scan_out\[/(scan_out_cut[/g' \
+        "$golden" > "$work/in/ref.v" || fail "cannot copy the golden netlist"
+    grep -qw 'scan_out' "$work/in/ref.v" && fail "scan_out is still in the golden copy"
+  else
+    cp "$golden" "$work/in/ref.v" || fail "cannot copy the golden netlist"
+  fi
+  echo "/* no boxes: the golden is a netlist */" > "$work/in/ref.v.boxes"
+else
+  # Write the reference of the RTL
+  # Scan exists only in the layout, so its output is taken off both sides there.
+  reference_options=(--top "$top" --threads "$threads" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+  for library in "${libraries[@]}"; do
+    reference_options+=(--lib "$library")
+  done
+  if [ "$scan" -eq 1 ]; then
+    reference_options+=(--remove-port scan_out)
+  fi
+  echo "eqcheck $name: writing the reference of $top"
+  read -r -a rtl_files <<< "$RTL_FILES"
+  gatesyn ref "${reference_options[@]}" "${rtl_files[@]}" > "$work/ref.log" 2>&1 \
+    || fail "the reference was not written, see $work/ref.log"
+  grep -q '^stop' "$work/in/ref.findings" && fail "the reference stopped, see $work/in/ref.findings"
+  kinds="$(awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c | awk '{printf "%s%s %s", separator, $2, $1; separator = ", "}')"
+  echo "eqcheck $name: reference findings by kind: $kinds"
 fi
-echo "eqcheck $name: writing the reference of $top"
-read -r -a rtl_files <<< "$RTL_FILES"
-gatesyn ref "${reference_options[@]}" "${rtl_files[@]}" > "$work/ref.log" 2>&1 \
-  || fail "the reference was not written, see $work/ref.log"
-grep -q '^stop' "$work/in/ref.findings" && fail "the reference stopped, see $work/in/ref.findings"
-kinds="$(awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c | awk '{printf "%s%s %s", separator, $2, $1; separator = ", "}')"
-echo "eqcheck $name: reference findings by kind: $kinds"
 
 # Copy the netlist below the working folder
 # With scan, scan_out and its assigns are cut from the copy. A port buffer that
@@ -136,7 +163,9 @@ fi
   if [ "$scan" -eq 1 ]; then
     echo "constants: {scan_en: 0}"
   fi
-  echo "hints: ['$stages']"
+  if [ -z "$golden" ]; then
+    echo "hints: ['$stages']"
+  fi
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
   echo "threads: $threads"
@@ -161,7 +190,7 @@ if [ "$status" -eq 0 ] && [[ "$verdict" != "Verdict: EQUIVALENT (exit 0)"* ]]; t
   fail "exit 0 without a verdict of equivalence, see $work/run.log"
 fi
 case "$status" in
-  0)   echo "PASS $name netlist against the RTL" ;;
+  0)   echo "PASS $name netlist against $against" ;;
   1)   fail "not equivalent, see $work/run.log" ;;
   2)   fail "no answer, see $work/run.log" ;;
   124) fail "time-out after $elapsed s" ;;

@@ -18,7 +18,8 @@ run_viewer    = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_init $(1) > $
 
 # Equivalence: eqcheck proves a netlist against gatesyn's reference of the RTL
 # The arguments are a run name, the netlist, scan for a netlist with stitched scan,
-# and the synthesis folder whose stages hold the reference (default SYNTH_DIR).
+# the synthesis folder whose stages hold the reference (default SYNTH_DIR), and a
+# golden netlist that takes the place of the reference (optional).
 EQCHECK_BUDGET := 1200
 run_eqcheck   = tools/eqcheck.sh --name $(1) --netlist $(2) --stages $(if $(4),$(4),$(SYNTH_DIR))/stages \
-                --out $(BUILD)/eq --budget $(EQCHECK_BUDGET) $(if $(3),--scan)
+                --out $(BUILD)/eq --budget $(EQCHECK_BUDGET) $(if $(3),--scan) $(if $(5),--golden $(5))
