@@ -805,9 +805,12 @@ $(addprefix eco2-check-,$(ECO2_FORMAL)): eco2-check-%:
 	  || { tail -5 $(ECO2_DIR)/formal/$*.log; exit 1; }
 	@grep 'DONE' $(ECO2_DIR)/formal/$*.log
 
+# The final netlist of 1.2 is proved against the synthesized netlist, which the
+# first run proves against the RTL: against the RTL directly it gave no answer
+# within the budget (run 20).
 eco2-eqcheck:
 	RTL_FILES="$(ECO2_RTL_FILES)" $(call run_eqcheck,eco2_synth,$(ECO2_NETLIST),,$(ECO2_SYNTH_DIR))
-	RTL_FILES="$(ECO2_RTL_FILES)" $(call run_eqcheck,eco2_final,$(ECO2_LAYOUT_DIR)/6_final.v,scan,$(ECO2_SYNTH_DIR))
+	RTL_FILES="$(ECO2_RTL_FILES)" $(call run_eqcheck,eco2_final,$(ECO2_LAYOUT_DIR)/6_final.v,scan,$(ECO2_SYNTH_DIR),$(ECO2_NETLIST))
 
 eco2-clock-report:
 	@$(MAKE) --no-print-directory clock-report $(ECO2_REPORTS)

@@ -174,7 +174,7 @@ needs = ["build/eco2/layout/6_final.v", "build/eco2/layout/scan_chains.txt"]
 name = "eco2_inverted_odu_valid_port_buffer"
 build = "tclsh tests/faults/edit_netlist.tcl build/eco2/layout/6_final.v drive odu_valid INVx3_ASAP7_75t_SL"
 command = "make --no-print-directory eco2-eqcheck"
-says = "FAIL eco2_final netlist against the RTL: not equivalent"
+says = "FAIL eco2_final netlist against the synthesized netlist: not equivalent"
 needs = ["build/eco2/synth/ul_cwm.v", "build/eco2/synth/stages/*", "build/eco2/layout/6_final.v", "build/eco2/rtl/*"]
 
 # The statistics proof covers the arrival statistics, which 1.2 keeps.
