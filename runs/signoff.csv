@@ -27,3 +27,40 @@ ul_cwm_eco,setup_slack_ns,0.011083
 ul_cwm_eco,synth_cells,113157
 ul_cwm_eco,timed_endpoints,117034
 ul_cwm_eco,wire_length_um,1.46045e+06
+ul_cwm_eco2,bench_backpressure_frames_counted,272
+ul_cwm_eco2,bench_errors_frames_counted,42
+ul_cwm_eco2,bench_flush_frames_counted,52
+ul_cwm_eco2,bench_flush_port0_resume_rx_cycles,16
+ul_cwm_eco2,bench_flush_port1_resume_rx_cycles,16
+ul_cwm_eco2,bench_flush_port2_resume_rx_cycles,16
+ul_cwm_eco2,bench_flush_port3_resume_rx_cycles,16
+ul_cwm_eco2,bench_linerate_new_drop_credit,0
+ul_cwm_eco2,bench_linerate_new_drop_early,0
+ul_cwm_eco2,bench_linerate_new_drop_late,0
+ul_cwm_eco2,bench_linerate_new_drop_pool,0
+ul_cwm_eco2,bench_linerate_new_drop_stream,0
+ul_cwm_eco2,bench_linerate_new_drop_table,1856
+ul_cwm_eco2,bench_linerate_new_drop_time,0
+ul_cwm_eco2,bench_linerate_new_frames_counted,64
+ul_cwm_eco2,bench_linerate_new_frames_lost,0
+ul_cwm_eco2,bench_linerate_new_hub_cycles_per_header,3.79
+ul_cwm_eco2,bench_linerate_new_sections_admitted,192
+ul_cwm_eco2,bench_linerate_new_sections_dropped,1856
+ul_cwm_eco2,bench_linerate_new_sections_left,192
+ul_cwm_eco2,bench_linerate_new_sections_sent,2048
+ul_cwm_eco2,bench_linerate_new_sections_skipped,0
+ul_cwm_eco2,bench_mprb_per_s,446.27
+ul_cwm_eco2,bench_overflow_frames_counted,200
+ul_cwm_eco2,cell_area_um2,19052.2
+ul_cwm_eco2,core_area_um2,66148.9
+ul_cwm_eco2,die_area_um2,68409.4
+ul_cwm_eco2,excepted_endpoints,696
+ul_cwm_eco2,exceptions,38
+ul_cwm_eco2,hold_slack_ns,0.001417
+ul_cwm_eco2,max_delays_ns,1.7
+ul_cwm_eco2,period_ns,0.709
+ul_cwm_eco2,power_mw,186.401
+ul_cwm_eco2,setup_slack_ns,0.009045
+ul_cwm_eco2,synth_cells,114013
+ul_cwm_eco2,timed_endpoints,118466
+ul_cwm_eco2,wire_length_um,1.51047e+06
