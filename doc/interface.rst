@@ -15,33 +15,33 @@ significant byte (``rxN_data[63:56]``, ``cfg_data[63:56]``,
 Ports
 -----
 
-============================  =====  =============  ==========================================
-Port                          Dir    Clock          Meaning
-============================  =====  =============  ==========================================
+============================  ======  ============  ========================================
+Port                          Dir     Clock         Meaning
+============================  ======  ============  ========================================
 ``core_clk``                  in                    1.41 GHz core clock (period 709 ps)
-``core_rst_n``                in     async          core reset, active low
+``core_rst_n``                in      async         core reset, active low
 ``rx_clkN`` (N = 0..3)        in                    port N clock, 390.625 MHz +/-100 ppm
-``rx_rst_nN``                 in     async          port N reset, active low
-``rxN_data[63:0]``            in     ``rx_clkN``    client stream word
-``rxN_valid``                 in     ``rx_clkN``    word valid
-``rxN_sop``, ``rxN_eop``      in     ``rx_clkN``    first and last word of a frame
-``rxN_mty[2:0]``              in     ``rx_clkN``    empty bytes in the last word (with eop)
-``rxN_err``                   in     ``rx_clkN``    frame error (FCS or MAC), with eop
+``rx_rst_nN``                 in      async         port N reset, active low
+``rxN_data[63:0]``            in      ``rx_clkN``   client stream word
+``rxN_valid``                 in      ``rx_clkN``   word valid
+``rxN_sop``, ``rxN_eop``      in      ``rx_clkN``   first and last word of a frame
+``rxN_mty[2:0]``              in      ``rx_clkN``   empty bytes in the last word (with eop)
+``rxN_err``                   in      ``rx_clkN``   frame error (FCS or MAC), with eop
 ``tod_clk``                   in                    250 MHz timing clock
-``tod_rst_n``                 in     async          ToD reset, active low
-``tod_gray[15:0]``            in     ``tod_clk``    tick count, Gray coded, one tick a cycle
-``cfg_data[63:0]``            in     ``core_clk``   configuration word
-``cfg_valid``, ``cfg_ready``  in/out ``core_clk``   valid/ready handshake
-``cfg_sop``, ``cfg_eop``      in     ``core_clk``   first and last word of a packet
-``cfg_mty[2:0]``              in     ``core_clk``   empty bytes in the last word
-``odu_data[127:0]``           out    ``core_clk``   egress beat
-``odu_valid``, ``odu_ready``  out/in ``core_clk``   valid/ready handshake
-``odu_sop``, ``odu_eop``      out    ``core_clk``   first and last beat of a packet
-``odu_mty[3:0]``              out    ``core_clk``   empty bytes in the last beat
+``tod_rst_n``                 in      async         ToD reset, active low
+``tod_gray[15:0]``            in      ``tod_clk``   tick count, Gray coded, one tick a cycle
+``cfg_data[63:0]``            in      ``core_clk``  configuration word
+``cfg_valid``, ``cfg_ready``  in/out  ``core_clk``  valid/ready handshake
+``cfg_sop``, ``cfg_eop``      in      ``core_clk``  first and last word of a packet
+``cfg_mty[2:0]``              in      ``core_clk``  empty bytes in the last word
+``odu_data[127:0]``           out     ``core_clk``  egress beat
+``odu_valid``, ``odu_ready``  out/in  ``core_clk``  valid/ready handshake
+``odu_sop``, ``odu_eop``      out     ``core_clk``  first and last beat of a packet
+``odu_mty[3:0]``              out     ``core_clk``  empty bytes in the last beat
 ``scan_en``                   in                    scan shift enable, 0 in functional mode
 ``scan_in[9:0]``              in                    chain inputs
 ``scan_out[9:0]``             out                   chain outputs
-============================  =====  =============  ==========================================
+============================  ======  ============  ========================================
 
 The RU streams have no backpressure. A word is taken in every cycle in which
 ``rxN_valid`` is 1. ``rxN_sop``, ``rxN_eop``, ``rxN_mty`` and ``rxN_err`` are
@@ -194,21 +194,21 @@ The deadline of a context is its nominal time plus ``DEADLINE_BASE`` plus the
 largest window offset (``PORT_OFFSETn``) of the expected ports, taken when the
 context opens. A header is classified by its frame's arrival time t:
 
-=============================================  ===================================
-Case                                           Outcome
-=============================================  ===================================
-time not valid                                 dropped (``DROP_TIME``)
-stream disabled or port not expected           dropped (``DROP_STREAM``)
-nominal - t above ``EARLY_LIMIT``              dropped (``DROP_EARLY``)
-an open context has the key                    admitted to it
-only a closed context has the key              admitted to a correction context
-no context has the key, t before the deadline  admitted to a new context
+===============================================  ====================================
+Case                                             Outcome
+===============================================  ====================================
+time not valid                                   dropped (``DROP_TIME``)
+stream disabled or port not expected             dropped (``DROP_STREAM``)
+nominal - t above ``EARLY_LIMIT``                dropped (``DROP_EARLY``)
+an open context has the key                      admitted to it
+only a closed context has the key                admitted to a correction context
+no context has the key, t before the deadline    admitted to a new context
 no context, t - deadline below ``CORR_HORIZON``  admitted to a new correction context
-no context, later than that                    dropped (``DROP_LATE``)
-no free context                                dropped (``DROP_TABLE``)
-not enough free chunks                         dropped (``DROP_POOL``)
-stream cap would be exceeded                   dropped (``DROP_CREDIT``)
-=============================================  ===================================
+no context, later than that                      dropped (``DROP_LATE``)
+no free context                                  dropped (``DROP_TABLE``)
+not enough free chunks                           dropped (``DROP_POOL``)
+stream cap would be exceeded                     dropped (``DROP_CREDIT``)
+===============================================  ====================================
 
 An admitted header reserves the slot chunks that its PRBs need (a chunk is 16
 consecutive absolute PRB numbers, so a 273-PRB section needs 18) before any
