@@ -659,6 +659,10 @@ rows B1 and B2.
      - Open. Found fix: the port reset no longer resets the port's ToD copy,
        which only a ToD reset must clear. With it ``flush_long`` and every
        bench run pass on RTL, but the ECO with it missed setup in the
-       flow's estimate (-13.2 and -15.7 ps in two tries), so 1.2 does not
+       flow's estimate (-13.2 and -15.7 ps in two tries of run 20, and
+       -12.8 ps in run 21 on the scan output of chain 3, which sign-off
+       times only in mode shift). With the fix (``eco/tod_copy.patch``),
+       run 21 passed sign-off's bench, coverage, mutants, equiv and slack
+       (+9.6 / +2.6 ps); its whole sign-off was not run, so 1.2 does not
        carry it.
      - ``make eco2-check-flush-long`` (fails; ``signoff/pending``)
