@@ -182,3 +182,18 @@ was not run: the sign-off of 1.2 without it had started, and two more whole
 runs did not fit the time left. Release 1.2 does not carry the fix, and B11
 stays open.
 
+CI
+--
+
+The dry run of ``.ci/run`` on a clean clone of commit 01cf137 with an empty
+``HOME`` ended with 41 passed, 2 open (``eco2-check-list`` and
+``eco2-check-flush-long``, the rows of ``signoff/pending``) and 0 failed, in
+3,718 s (62.0 minutes), 32 minutes over the aim of 30. It rebuilt all three
+final DEFs with the sums above. The time goes into the one lane that builds
+the layouts and runs the three layout checks one after another: route
+(420 s), the layout checks of 1.0, 1.1 and 1.2 (1,122, 1,062 and 1,114 s,
+most of each in sign-off's routing check) and the ECOs ahead of 1.1's and
+1.2's checks (330 and 550 s). They run one after another because side by
+side their routing checks ran the machine out of memory (run 20); no check
+was dropped to cut the time.
+
