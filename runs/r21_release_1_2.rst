@@ -55,6 +55,17 @@ global route fell from 301 to 210 and detailed routing cleared it; its cause
 was not looked into, beyond that the new registers' clock pins now join other
 leaves.
 
+Release 1.1 signed off again
+----------------------------
+
+``make signoff-eco SIGNOFF_FULL_JOBS=4`` ran in the clone of the release
+run (commit 01cf137; the 1.1 configuration and flow are those of run 16
+apart from the ungated-leaf rule, which 1.1 does not set) on its rebuilt
+layout (DEF 632aecd1...): SIGNOFF PASS, 32 passed, antenna and levels not
+applicable, ``record`` 16 of 16 (every figure within 2% of run 16's:
+setup +11.1 ps, hold +2.7 ps, 185.3 mW), ``faults`` 5 of 5, ``frozen`` and
+``rebuilt`` passed. Its own checks: 11 passed, 0 open, 0 failed.
+
 Sign-off
 --------
 
