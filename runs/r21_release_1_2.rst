@@ -55,8 +55,8 @@ global route fell from 301 to 210 and detailed routing cleared it; its cause
 was not looked into, beyond that the new registers' clock pins now join other
 leaves.
 
-Release 1.1 signed off again
-----------------------------
+Releases 1.1 and 1.0 signed off again
+-------------------------------------
 
 ``make signoff-eco SIGNOFF_FULL_JOBS=4`` ran in the clone of the release
 run (commit 01cf137; the 1.1 configuration and flow are those of run 16
@@ -65,6 +65,13 @@ layout (DEF 632aecd1...): SIGNOFF PASS, 32 passed, antenna and levels not
 applicable, ``record`` 16 of 16 (every figure within 2% of run 16's:
 setup +11.1 ps, hold +2.7 ps, 185.3 mW), ``faults`` 5 of 5, ``frozen`` and
 ``rebuilt`` passed. Its own checks: 11 passed, 0 open, 0 failed.
+
+The whole sign-off of release 1.0 (``make views``, then ``signoff run
+signoff/ul_cwm.toml -j 6`` and ``make own-checks``, the 1.0 part of ``make
+signoff``) then ran in the same clone on its rebuilt layout (DEF
+da31f716...): SIGNOFF PASS, 31 passed, frozen, antenna and levels not
+applicable, ``record`` 16 of 16 against run 16, ``faults`` 13 of 13,
+``rebuilt`` 3 of 3. Its own checks: 11 passed, 0 open, 0 failed.
 
 Sign-off
 --------
