@@ -363,8 +363,11 @@ SIGNOFF_FLAGS :=
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_FULL_JOBS := 4
 
-.PHONY: signoff-eco
-signoff: $(LAYOUT_DIR)/6_final.gds
+.PHONY: signoff-eco signoff-all
+signoff: signoff-all
+
+# Whole sign-off of releases 1.0, 1.1 and 1.2, each with its views and own checks
+signoff-all: $(LAYOUT_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/ul_cwm.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
