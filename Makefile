@@ -896,3 +896,122 @@ $(CI_DIR)/eco-signoff-layout.status: $(CI_DIR)/signoff-layout.status
 $(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco-signoff-layout.status
 $(call ci_chain,eco2-layout $(CI_ECO2_LANE_A))
 $(call ci_chain,eco2-layout $(CI_ECO2_LANE_B))
+
+# Third functional ECO (release 1.3), on the routed database of release 1.2
+# The port-reset patch applies after the other two to a copy of the sources,
+# and the copy is synthesized and compared with release 1.2's netlist as for
+# 1.2. Its cells and nets are named eco3_.
+ECO3_DIR        := $(BUILD)/eco3
+ECO3_RTL_DIR    := $(ECO3_DIR)/rtl
+ECO3_SYNTH_DIR  := $(ECO3_DIR)/synth
+ECO3_LAYOUT_DIR := $(ECO3_DIR)/layout
+ECO3_PATCHES    := $(ECO2_PATCHES) eco/port_reset.patch
+ECO3_RTL_FILES  := $(patsubst rtl/%,$(ECO3_RTL_DIR)/%,$(RTL_FILES))
+ECO3_NETLIST    := $(ECO3_SYNTH_DIR)/ul_cwm.v
+ECO3_UNITS      := g_port[*].u_tod_sync.* g_port[*].u_port_reader.*
+ECO3_KEPT       := $(ECO_KEPT)
+
+.PHONY: eco3-rtl eco3-synth eco3
+eco3-rtl: $(ECO3_DIR)/rtl.sha
+eco3-synth: $(ECO3_NETLIST)
+eco3: $(ECO3_LAYOUT_DIR)/6_final.gds
+
+# Patched copy of the RTL, testbench, model and design file
+$(ECO3_DIR)/rtl.sha: $(ECO2_SOURCES) $(ECO3_PATCHES) FORCE
+	$(update_stamp)
+	@if [ ! -d $(ECO3_RTL_DIR) ] || [ $@ -nt $(ECO3_RTL_DIR) ]; then \
+	  rm -rf $(addprefix $(ECO3_DIR)/,$(ECO2_COPIED) tests design_source.json) && mkdir -p $(ECO3_DIR)/tests && \
+	  for folder in $(ECO2_COPIED); do cp -r $$folder $(ECO3_DIR)/$$folder || exit 1; done && \
+	  for patch in $(ECO3_PATCHES); do \
+	    echo "ECO 1.3: applying $$patch"; \
+	    patch -s -p1 -d $(ECO3_DIR) < $$patch || exit 1; \
+	  done && \
+	  mv $(ECO3_DIR)/design.json $(ECO3_DIR)/design_source.json && \
+	  echo "ECO 1.3: generating the bench cases, log in $(ECO3_DIR)/gen_cases.log" && \
+	  python3 $(ECO3_DIR)/model/gen_cases.py --out $(ECO3_DIR)/tests/cases > $(ECO3_DIR)/gen_cases.log 2>&1 || exit 1; \
+	  touch $(ECO3_RTL_DIR); \
+	fi
+
+# Synthesis of the patched RTL
+$(ECO3_SYNTH_DIR)/inputs.sha: $(ECO3_DIR)/rtl.sha $(SYNTH_SCRIPT) flow/settings.tcl flow/open.tcl $(SDC_FILE) FORCE
+	$(update_stamp)
+
+$(ECO3_NETLIST): $(ECO3_SYNTH_DIR)/inputs.sha
+	@echo "Synthesis of the 1.3 RTL, log in $(ECO3_SYNTH_DIR)/synth.log"
+	$(call timed,SYNTH_DIR=$(ECO3_SYNTH_DIR) RTL_FILES="$(ECO3_RTL_FILES)" $(call run_synth,$(ECO3_SYNTH_DIR)/synth.log),eco3_synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO3_SYNTH_DIR)/synth.log
+
+# Cone-by-cone comparison with release 1.2
+$(ECO3_DIR)/patch.sha: $(ECO2_NETLIST) $(ECO3_NETLIST) $(ECO2_LAYOUT_DIR)/6_final.v flow/eco_diff.py FORCE
+	$(update_stamp)
+
+$(ECO3_DIR)/patch.tcl: $(ECO3_DIR)/patch.sha
+	$(call timed,python3 flow/eco_diff.py --old $(ECO2_NETLIST) --new $(ECO3_NETLIST) --layout $(ECO2_LAYOUT_DIR)/6_final.v \
+	  $(foreach lef,$(ECO_LEF),--lef '$(lef)') $(foreach unit,$(ECO3_UNITS),--unit '$(unit)') \
+	  $(foreach kept,$(ECO3_KEPT),--keep '$(kept)') --match function --liberty '$(ECO2_LIBERTY)' --prefix eco3_ \
+	  --out $@ | tee $(ECO3_DIR)/patch.log,eco3_diff)
+
+# Netlist edit, placement of the new cells, their clocks and scan
+# ECO_SIGNOFF_MODES=1 makes the routed repair time each path in the modes in
+# which sign-off times it.
+ECO3_ENV := LAYOUT_DIR=$(ECO3_LAYOUT_DIR) ECO_REPAIR_SCOPE=new ECO_UNGATED_LEAVES=1 ECO_SIGNOFF_MODES=1
+
+$(ECO3_LAYOUT_DIR)/eco_1_netlist.sha: $(ECO2_LAYOUT_DIR)/6_final.odb $(ECO3_DIR)/patch.tcl $(PLACE_SCRIPTS) flow/eco_netlist.tcl FORCE
+	$(update_stamp)
+
+$(ECO3_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO3_LAYOUT_DIR)/eco_1_netlist.sha
+	@echo "ECO 1.3 netlist edit, log in $(ECO3_LAYOUT_DIR)/eco_1_netlist.log"
+	$(call timed,$(ECO3_ENV) ECO_START_DB=$(ECO2_LAYOUT_DIR)/6_final.odb ECO_PATCH=$(ECO3_DIR)/patch.tcl \
+	  $(call run_layout,flow/eco_netlist.tcl,$(ECO3_LAYOUT_DIR)/eco_1_netlist.log),eco3_netlist)
+	@grep '^ECO' $(ECO3_LAYOUT_DIR)/eco_1_netlist.log
+
+# Repair of the new cones, routing, fill and GDS
+ifneq ($(LAYOUT_DIR),$(ECO3_LAYOUT_DIR))
+$(ECO3_LAYOUT_DIR)/5_route.sha: $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl FORCE
+	$(update_stamp)
+
+$(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
+	@echo "ECO 1.3 repair and routing, log in $(ECO3_LAYOUT_DIR)/5_route.log"
+	$(call timed,$(ECO3_ENV) $(call run_layout,flow/eco_route.tcl,$(ECO3_LAYOUT_DIR)/5_route.log),eco3_route)
+	@cat $(ECO3_LAYOUT_DIR)/5_route.rpt
+
+$(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+	$(update_stamp)
+
+$(ECO3_LAYOUT_DIR)/6_final.odb: $(ECO3_LAYOUT_DIR)/6_final.sha
+	@echo "ECO 1.3 routed repair and fill, log in $(ECO3_LAYOUT_DIR)/6_final.log"
+	$(call timed,$(ECO3_ENV) $(call run_layout,flow/eco.tcl,$(ECO3_LAYOUT_DIR)/6_final.log),eco3_final)
+	@cat $(ECO3_LAYOUT_DIR)/6_final.rpt $(ECO3_LAYOUT_DIR)/6_final_clocks.rpt
+
+$(ECO3_LAYOUT_DIR)/6_final_gds.sha: $(ECO3_LAYOUT_DIR)/6_final.odb flow/settings.tcl flow/merge_gds.py FORCE
+	$(update_stamp)
+
+$(ECO3_LAYOUT_DIR)/6_final.gds: $(ECO3_LAYOUT_DIR)/6_final_gds.sha
+	@echo "ECO 1.3 GDS merge, log in $(ECO3_LAYOUT_DIR)/6_final_gds.log"
+	$(call timed,$(call run_gds,flow/merge_gds.py,$(ECO3_LAYOUT_DIR)/6_final.def,$@,$(ECO3_LAYOUT_DIR)/6_final_gds.log),eco3_gds)
+endif
+
+# Hand-off views of the 1.3 database
+ECO3_COMMITTED_VIEWS := views/eco3
+
+.PHONY: eco3-views update-eco3-views
+eco3-views:
+	@$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO3_LAYOUT_DIR)
+
+update-eco3-views: eco3-views
+	@mkdir -p $(ECO3_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO3_LAYOUT_DIR)/views/,$(COMMITTED_VIEWS)) $(ECO3_COMMITTED_VIEWS)/
+
+# Design file of 1.3 for sign-off
+$(ECO3_DIR)/design.json: $(ECO3_DIR)/rtl.sha Makefile
+	python3 -c 'import json; \
+	  design = json.load(open("$(ECO3_DIR)/design_source.json")); \
+	  moved = lambda name: "$(ECO3_DIR)/" + name if name.split("/")[0] in ("rtl", "tb", "model") or name.startswith("tests/cases") else name; \
+	  design["files"] = [moved(name) for name in design["files"]]; \
+	  bench = design["bench"]; \
+	  bench["files"] = [moved(name) for name in bench["files"]]; \
+	  bench["data"] = [moved(name) for name in bench["data"]]; \
+	  bench["plusargs"] = [entry.replace("+period_ns=1.418", "+period_ns=$(ECO_BUFFER_FILL_PERIOD)") \
+	                       + " +cases=$(ECO3_DIR)/tests/cases" for entry in bench["plusargs"]]; \
+	  design["model"] = moved(design["model"]); \
+	  json.dump(design, open("$@", "w"), indent=2)'
