@@ -11,9 +11,12 @@ repair kept to new cells (``ECO_REPAIR_SCOPE=new``), new registers clocked
 from ungated clock leaves only (``ECO_UNGATED_LEAVES=1``), the configuration
 ``signoff/ul_cwm_eco2.toml`` and the views in ``views/eco2/``. Its final DEF
 has the SHA-256 sum a73e7e10189fa4bb6ef27976ef1cf5f03ec5d4764b79899642404c7ae0a7110c.
-It is signed off: ``signoff run signoff/ul_cwm_eco2.toml --release`` gave
-SIGNOFF PASS (run 21: 32 checks passed, antenna and levels not applicable),
-with the figures recorded from the same layout in ``runs/signoff.csv``.
+``signoff run signoff/ul_cwm_eco2.toml --release`` gave SIGNOFF PASS (run
+21: 32 checks passed, antenna and levels not applicable), with the figures
+recorded from the same layout in ``runs/signoff.csv``. Of its 14 own checks,
+12 passed and two stayed open (the flush_long case and the context-list
+proof), so release 1.2 is not signed off on the first frame after a port
+reset (B11) and on the context-list proof.
 
 What changed
 ------------
@@ -50,6 +53,7 @@ Power (workload, TT)          185.3 mW                 186.4 mW
 Throughput                    446.27 M PRB/s           446.27 M PRB/s
 Mutants (all / control)       86.7% / 85%              86.7% / 85%
 Sign-off                      SIGNOFF PASS             SIGNOFF PASS (release)
+Own checks                    11 of 11                 12 of 14
 ============================  =======================  =======================
 
 The integration notes still give release 1.1's figures.
