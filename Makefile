@@ -343,7 +343,7 @@ SIGNOFF_JOBS := 8
 
 .PHONY: signoff-function signoff-early
 signoff-function:
-	signoff run signoff/ul_cwm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+	signoff run signoff/ul_cwm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
 signoff-early: $(LAYOUT_DIR)/3_place_detail.odb
 	signoff run signoff/ul_cwm.toml --early $(LAYOUT_DIR)/3_place_detail.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
@@ -363,8 +363,7 @@ SIGNOFF_FLAGS :=
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_FULL_JOBS := 4
 
-.PHONY: signoff-eco signoff-all
-signoff: signoff-all
+.PHONY: signoff-eco signoff-all release
 
 # Whole sign-off of releases 1.0, 1.1 and 1.2, each with its views and own checks
 signoff-all: $(LAYOUT_DIR)/6_final.gds
@@ -385,14 +384,8 @@ own-checks:
 # Continuous integration
 # Every step runs even after a failure, and the closing line counts them. A
 # step whose name is a key of signoff/pending counts as open, not failed. The
-# steps run in lanes side by side: the function checks of the three designs;
-# the layout of 1.0, its layout checks and own checks; the ECO on the routed
-# 1.0, its layout checks and own checks; and the second ECO on the routed 1.1,
-# its layout checks and own checks. Each step keeps its log in build/ci/.
-CI_ECO_CHECKS = $(filter-out $(OWN_CHECKS),$(ECO_OWN_CHECKS))
-CI_STEPS = signoff-function route signoff-early signoff-layout $(OWN_CHECKS) \
-           eco-signoff-function eco-layout eco-signoff-layout $(CI_ECO_CHECKS) \
-           eco2-signoff-function eco2-layout eco2-signoff-layout $(CI_ECO2_CHECKS)
+# steps and their lanes stand at the end of this file, after every release's
+# targets. Each step keeps its log in build/ci/.
 CI_JOBS  := 8
 CI_DIR   := $(BUILD)/ci
 
@@ -431,12 +424,6 @@ $(CI_DIR)/%.status:
 define ci_chain
 $(if $(word 2,$(1)),$(eval $(CI_DIR)/$(word 2,$(1)).status: $(CI_DIR)/$(word 1,$(1)).status)$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 endef
-$(CI_DIR)/eco-signoff-function.status: $(CI_DIR)/signoff-function.status
-$(CI_DIR)/signoff-early.status: $(CI_DIR)/route.status
-$(CI_DIR)/signoff-layout.status: $(CI_DIR)/route.status
-$(CI_DIR)/eco-layout.status: $(CI_DIR)/route.status
-$(CI_DIR)/eco-signoff-layout.status: $(CI_DIR)/eco-layout.status
-$(call ci_chain,signoff-early $(OWN_CHECKS))
 
 run-steps:
 	@passed=0; failed=0; open=0; \
@@ -632,13 +619,10 @@ $(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl.sha Makefile
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb
 
 eco-signoff-function: $(ECO_DIR)/design.json
-	signoff run signoff/ul_cwm_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-function
+	signoff run signoff/ul_cwm_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-function
 
 eco-signoff-layout: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_DIR)/design.json
 	signoff run signoff/ul_cwm_eco.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-layout
-
-# The ECO's own checks follow its layout in one lane of CI
-$(call ci_chain,eco-layout $(CI_ECO_CHECKS))
 
 # Whole sign-off of the ECO, with its views and own checks
 # It stands after the ECO's folders are named, because make reads a rule's
@@ -854,7 +838,7 @@ $(ECO2_DIR)/design.json: $(ECO2_DIR)/rtl.sha Makefile
 eco2-layout: $(ECO2_LAYOUT_DIR)/6_final.odb
 
 eco2-signoff-function: $(ECO2_DIR)/design.json
-	signoff run signoff/ul_cwm_eco2.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-function
+	signoff run signoff/ul_cwm_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-function
 
 eco2-signoff-layout: $(ECO2_LAYOUT_DIR)/6_final.odb $(ECO2_DIR)/design.json
 	signoff run signoff/ul_cwm_eco2.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco2-layout
@@ -871,31 +855,8 @@ signoff-eco2: $(ECO2_LAYOUT_DIR)/6_final.gds $(ECO2_DIR)/design.json
 # Each layout check times both modes at three corners in sessions of about
 # 3.3 GB, as many at once as it has jobs. With eight jobs, the layout checks of
 # 1.0, 1.1 and 1.2 overlapping in CI beside other work ran the machine's 47 GB
-# out of memory, so the layout checks take four jobs.
+# out of memory, so these take four jobs when run by hand.
 signoff-layout eco-signoff-layout eco2-signoff-layout: SIGNOFF_JOBS := 4
-
-# Lanes of 1.2 in CI
-# The function checks follow those of 1.1, and the layout follows 1.1's. The
-# function checks also wait for the layout, whose first step copies and patches
-# the sources, so that two steps never write that copy at once. The
-# own checks run in two lanes beside the layout checks, the proofs and reports
-# in one and the simulations and equivalence in the other.
-CI_ECO2_CHECKS  = $(filter-out $(OWN_CHECKS),$(ECO2_OWN_CHECKS))
-CI_ECO2_LANE_A := eco2-check-floorplan eco2-check-slvt eco2-check-counters eco2-check-list \
-                  eco2-clock-report eco2-gray-report eco2-worst-paths
-CI_ECO2_LANE_B := eco2-check-scan eco2-eqcheck eco2-check-xprop eco2-check-writeback
-$(CI_DIR)/eco2-signoff-function.status: $(CI_DIR)/eco-signoff-function.status $(CI_DIR)/eco2-layout.status
-$(CI_DIR)/eco2-layout.status: $(CI_DIR)/eco-layout.status
-$(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco2-layout.status
-
-# The layout checks of the three designs run one after another
-# Each one's routing check runs a detailed-route session a tile and job, and
-# the three side by side ran the machine's 47 GB out of memory in the CI dry
-# run of commit d46f359.
-$(CI_DIR)/eco-signoff-layout.status: $(CI_DIR)/signoff-layout.status
-$(CI_DIR)/eco2-signoff-layout.status: $(CI_DIR)/eco-signoff-layout.status
-$(call ci_chain,eco2-layout $(CI_ECO2_LANE_A))
-$(call ci_chain,eco2-layout $(CI_ECO2_LANE_B))
 
 # Third functional ECO (release 1.3), on the routed database of release 1.2
 # The port-reset patch applies after the other two to a copy of the sources,
@@ -1015,3 +976,147 @@ $(ECO3_DIR)/design.json: $(ECO3_DIR)/rtl.sha Makefile
 	                       + " +cases=$(ECO3_DIR)/tests/cases" for entry in bench["plusargs"]]; \
 	  design["model"] = moved(design["model"]); \
 	  json.dump(design, open("$@", "w"), indent=2)'
+
+# Own checks of 1.3
+# The formal checks run on the patched copy of their SymbiYosys files, which
+# point at build/eco3. The proofs of the match pipeline and of the statistics
+# cover units that no patch changes.
+ECO3_OWN_CHECKS := eco3-check-floorplan eco3-check-xprop eco3-check-slvt eco3-check-scan eco3-check-counters \
+                   check-match check-stats eco3-check-list eco3-eqcheck eco3-clock-report eco3-gray-report \
+                   eco3-worst-paths eco3-check-writeback
+ECO3_REPORTS    := FINAL_NETLIST=$(ECO3_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(ECO3_LAYOUT_DIR)/6_final.spef \
+                   REPORT_DIR=$(ECO3_LAYOUT_DIR)
+ECO3_FORMAL     := counters list
+
+.PHONY: eco3-own-checks $(ECO3_OWN_CHECKS)
+eco3-own-checks:
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO3_OWN_CHECKS)"
+
+eco3-check-floorplan:
+	tclsh scripts/check_floorplan.tcl --start $(LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(ECO3_LAYOUT_DIR)/6_final.def --settings $(FLOW_SETTINGS)
+
+eco3-check-xprop:
+	scripts/check_xprop.sh --rtl-root $(ECO3_DIR) --out $(BUILD)/xprop/eco3_rtl
+	scripts/check_xprop.sh --netlist $(ECO3_NETLIST) --out $(BUILD)/xprop/eco3_netlist
+
+eco3-check-slvt:
+	tclsh scripts/slvt_share.tcl $(ECO3_NETLIST)
+
+eco3-check-scan:
+	scripts/check_scan.sh $(ECO3_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/eco3_final
+
+$(addprefix eco3-check-,$(ECO3_FORMAL)): eco3-check-%:
+	@mkdir -p $(ECO3_DIR)/formal
+	sed -e 's#^rtl/#$(abspath $(ECO3_RTL_DIR))/#' -e 's#^tb/#$(abspath $(ECO3_DIR))/tb/#' \
+	  $(ECO3_DIR)/tb/$*_formal.sby > $(ECO3_DIR)/formal/$*_formal.sby
+	sby -f -d $(ECO3_DIR)/formal/$* $(ECO3_DIR)/formal/$*_formal.sby > $(ECO3_DIR)/formal/$*.log 2>&1 \
+	  || { tail -5 $(ECO3_DIR)/formal/$*.log; exit 1; }
+	@grep 'DONE' $(ECO3_DIR)/formal/$*.log
+
+# The final netlist is proved against the synthesized netlist, which the first
+# run proves against the RTL, as for 1.2.
+eco3-eqcheck:
+	RTL_FILES="$(ECO3_RTL_FILES)" $(call run_eqcheck,eco3_synth,$(ECO3_NETLIST),,$(ECO3_SYNTH_DIR))
+	RTL_FILES="$(ECO3_RTL_FILES)" $(call run_eqcheck,eco3_final,$(ECO3_LAYOUT_DIR)/6_final.v,scan,$(ECO3_SYNTH_DIR),$(ECO3_NETLIST))
+
+eco3-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(ECO3_REPORTS)
+
+eco3-gray-report:
+	@$(MAKE) --no-print-directory gray-report $(ECO3_REPORTS)
+
+eco3-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths $(ECO3_REPORTS)
+
+eco3-check-writeback:
+	scripts/check_writeback.sh --rtl $(ECO3_RTL_DIR) --out $(BUILD)/writeback/eco3
+
+# Sign-off checks of 1.3
+.PHONY: eco3-layout eco3-signoff-function eco3-signoff-layout signoff-eco3
+eco3-layout: $(ECO3_LAYOUT_DIR)/6_final.odb
+
+eco3-signoff-function: $(ECO3_DIR)/design.json
+	signoff run signoff/ul_cwm_eco3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco3-function
+
+eco3-signoff-layout: $(ECO3_LAYOUT_DIR)/6_final.odb $(ECO3_DIR)/design.json
+	signoff run signoff/ul_cwm_eco3.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco3-layout
+
+# Whole sign-off of 1.3, with its views and own checks
+signoff-eco3: $(ECO3_LAYOUT_DIR)/6_final.gds $(ECO3_DIR)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory eco3-views || status=1; \
+	signoff run signoff/ul_cwm_eco3.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco3 || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
+	exit $$status
+
+# Released layouts
+# Each older release is held to the SHA-256 sum of its released final DEF,
+# which its release record states.
+.PHONY: check-released layout-reports
+check-released:
+	sha256sum --check --strict runs/released_defs.sha256
+
+# Router and flow reports of every release's last stage
+layout-reports:
+	scripts/check_layout_reports.sh $(LAYOUT_DIR)/6_final.rpt $(ECO_LAYOUT_DIR)/6_final.rpt \
+	  $(ECO2_LAYOUT_DIR)/6_final.rpt $(ECO3_LAYOUT_DIR)/6_final.rpt
+
+# Steps of CI
+# The layouts are built one after another, since each ECO starts from the
+# routed database of the release before it. The sign-off layout checks run on
+# 1.3 alone. The older releases are held to their released final DEFs, and
+# every release's router and flow reports are read. The function checks of
+# all four designs, the early checks and the proofs of equivalence stay. The
+# own checks that read a layout run on 1.3 only, because the older layouts are
+# the released ones when their sums agree.
+CI_HELD      := check_floorplan clock-report gray-report worst-paths \
+                eco-check-floorplan eco-clock-report eco-gray-report eco-worst-paths \
+                eco2-check-floorplan eco2-clock-report eco2-gray-report eco2-worst-paths
+CI_CHECKS_10 := $(filter-out $(CI_HELD),$(OWN_CHECKS))
+CI_CHECKS_11 := $(filter-out $(CI_HELD) $(OWN_CHECKS),$(ECO_OWN_CHECKS))
+CI_CHECKS_12 := $(filter-out $(CI_HELD) $(OWN_CHECKS),$(ECO2_OWN_CHECKS))
+CI_CHECKS_13 := $(filter-out $(OWN_CHECKS) $(ECO2_OWN_CHECKS),$(ECO3_OWN_CHECKS))
+CI_STEPS = sources signoff-function eco-signoff-function eco2-signoff-function eco3-signoff-function \
+           route signoff-early eco-layout eco2-layout eco3-layout check-released layout-reports \
+           eco3-signoff-layout $(CI_CHECKS_10) $(CI_CHECKS_11) $(CI_CHECKS_12) $(CI_CHECKS_13)
+
+# Patched copies of every release, made once before the steps that read them
+.PHONY: sources
+sources: $(ECO_DIR)/design.json $(ECO2_DIR)/design.json $(ECO3_DIR)/design.json
+
+# Lanes of CI
+# A step follows the one ahead of it in its lane, so that the lanes together
+# keep to the machine's cores: the layouts and 1.3's layout checks in one lane,
+# the function checks in two lanes of five jobs each, and the own checks in
+# lanes that start when their layout is ready.
+eco3-signoff-layout: SIGNOFF_JOBS := 8
+signoff-function eco-signoff-function eco2-signoff-function eco3-signoff-function: SIGNOFF_JOBS := 5
+CI_LANE_FUNCTION_A := sources signoff-function eco-signoff-function
+CI_LANE_FUNCTION_B := sources eco2-signoff-function eco3-signoff-function
+CI_LANE_LAYOUT     := sources route eco-layout eco2-layout eco3-layout eco3-signoff-layout
+CI_LANE_13_A       := eco3-layout layout-reports eco3-check-floorplan eco3-check-slvt eco3-check-counters \
+                      eco3-check-list eco3-clock-report eco3-gray-report eco3-worst-paths
+CI_LANE_13_B       := eco3-layout eco3-check-scan eco3-eqcheck eco3-check-xprop eco3-check-writeback
+$(call ci_chain,$(CI_LANE_FUNCTION_A))
+$(call ci_chain,$(CI_LANE_FUNCTION_B))
+$(call ci_chain,$(CI_LANE_LAYOUT))
+$(call ci_chain,$(CI_LANE_13_A))
+$(call ci_chain,$(CI_LANE_13_B))
+$(call ci_chain,route signoff-early $(CI_CHECKS_10))
+$(call ci_chain,eco-layout $(CI_CHECKS_11))
+$(call ci_chain,eco2-layout check-released $(CI_CHECKS_12))
+
+# Sign-off of the handed-off release
+# Every release is rebuilt to GDS, the three older final DEFs are held to their
+# released sums, and release 1.3 gets the whole sign-off with --record and its
+# own checks. make release then runs the release bars on the same layout.
+signoff: $(LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/6_final.gds $(ECO2_LAYOUT_DIR)/6_final.gds \
+         $(ECO3_LAYOUT_DIR)/6_final.gds $(ECO3_DIR)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory check-released || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3 ECO_SIGNOFF_FLAGS=--record || status=1; \
+	exit $$status
+
+release: $(ECO3_LAYOUT_DIR)/6_final.gds $(ECO3_DIR)/design.json
+	signoff run signoff/ul_cwm_eco3.toml --release -j $(SIGNOFF_FULL_JOBS) --out $(BUILD)/signoff-eco3-release
