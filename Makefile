@@ -869,7 +869,7 @@ ECO3_LAYOUT_DIR := $(ECO3_DIR)/layout
 ECO3_PATCHES    := $(ECO2_PATCHES) eco/port_reset.patch
 ECO3_RTL_FILES  := $(patsubst rtl/%,$(ECO3_RTL_DIR)/%,$(RTL_FILES))
 ECO3_NETLIST    := $(ECO3_SYNTH_DIR)/ul_cwm.v
-ECO3_UNITS      := g_port[*].u_tod_sync.* g_port[*].u_port_reader.*
+ECO3_UNITS      := g_port[*].u_tod_sync.* u_tod_capture.* g_port[*].u_port_reader.*
 ECO3_KEPT       := $(ECO_KEPT)
 
 .PHONY: eco3-rtl eco3-synth eco3

@@ -99,6 +99,12 @@ from = ["u_tod_sync_core.hold", "g_port*.u_tod_sync.hold"]
 to = ["u_tod_capture.u_peer_hold_sync.stage1*"]
 reason = "hold level of each receiver, static between resets"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port*.u_rx_rst_sync.stage2"]
+to = ["u_tod_capture.u_port_reset_sync.stage1*"]
+reason = "reset level of each port, which the capture register counts as that port's hold"
+
 # Raw resets
 [[crossing]]
 scheme = "reset"
