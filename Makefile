@@ -913,8 +913,8 @@ $(ECO3_DIR)/patch.tcl: $(ECO3_DIR)/patch.sha
 	  --out $@ | tee $(ECO3_DIR)/patch.log,eco3_diff)
 
 # Netlist edit, placement of the new cells, their clocks and scan
-# ECO_SIGNOFF_MODES=1 makes the routed repair time each path in the modes in
-# which sign-off times it.
+# ECO_SIGNOFF_MODES=1 makes the repair stages time each path in the modes in
+# which sign-off times it, with the func and shift constraints.
 ECO3_ENV := LAYOUT_DIR=$(ECO3_LAYOUT_DIR) ECO_REPAIR_SCOPE=new ECO_UNGATED_LEAVES=1 ECO_SIGNOFF_MODES=1
 
 $(ECO3_LAYOUT_DIR)/eco_1_netlist.sha: $(ECO2_LAYOUT_DIR)/6_final.odb $(ECO3_DIR)/patch.tcl $(PLACE_SCRIPTS) flow/eco_netlist.tcl FORCE
@@ -928,7 +928,7 @@ $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO3_LAYOUT_DIR)/eco_1_netlist.sha
 
 # Repair of the new cones, routing, fill and GDS
 ifneq ($(LAYOUT_DIR),$(ECO3_LAYOUT_DIR))
-$(ECO3_LAYOUT_DIR)/5_route.sha: $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl FORCE
+$(ECO3_LAYOUT_DIR)/5_route.sha: $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl constraints/shift.sdc FORCE
 	$(update_stamp)
 
 $(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
@@ -936,7 +936,7 @@ $(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
 	$(call timed,$(ECO3_ENV) $(call run_layout,flow/eco_route.tcl,$(ECO3_LAYOUT_DIR)/5_route.log),eco3_route)
 	@cat $(ECO3_LAYOUT_DIR)/5_route.rpt
 
-$(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+$(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl constraints/shift.sdc FORCE
 	$(update_stamp)
 
 $(ECO3_LAYOUT_DIR)/6_final.odb: $(ECO3_LAYOUT_DIR)/6_final.sha

@@ -7,14 +7,35 @@ source $flow_dir/open.tcl
 source $flow_dir/stage_report.tcl
 set block [ord::get_db_block]
 
+# Add the shift mode's scenes when the modes are timed as sign-off reads them
+# The func constraints hold scan_en at 0 and the shift constraints at 1, so the
+# scan outputs are timed in shift alone and the repair below sees every path in
+# the modes that time it. The flow's single mode leaves scan_en free instead,
+# which times the scan outputs against core_clk.
+set signoff_modes [expr {[info exists ::env(ECO_SIGNOFF_MODES)] && $::env(ECO_SIGNOFF_MODES)}]
+if {$signoff_modes} {
+  set_mode func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [concat $lib_files $macro_lib_files]
+  define_scene shift_fast -mode shift -liberty [concat $fast_lib_files $macro_lib_files]
+  set_mode func
+}
+
 # Read the routes before the constraints
 # The port delays refer to the register nearest the mean clock arrival, which
 # the constraints pick when they are read. Picked before the extracted routes
 # were read, it differed from sign-off's, and an rx input missed hold there.
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/5_route.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $layout_dir/5_route.spef
 }
-read_tree_constraints
+if {$signoff_modes} {
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+} else {
+  read_tree_constraints
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -116,8 +137,8 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $layout_dir/6_final
 # Extract parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/6_final.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $layout_dir/6_final.spef
 }
 
 # Report the stage
@@ -131,6 +152,17 @@ report_checks -path_delay min -group_path_count 5 -format end >> $layout_dir/6_f
 report_checks -path_delay max >> $layout_dir/6_final_paths.rpt
 report_checks -path_delay min >> $layout_dir/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -violators >> $layout_dir/6_final_paths.rpt
+
+# Add the worst slack of each mode
+set mode_figures {}
+if {$signoff_modes} {
+  foreach mode {func shift} {
+    foreach {label delay} {setup max hold min} {
+      set slacks [lmap scene [get_scenes -modes $mode] {sta::worst_slack_scene $scene $delay}]
+      lappend mode_figures ${label}_wns_ps_$mode [format %.1f [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]]
+    }
+  }
+}
 set counts [instance_counts $block]
 write_summary $layout_dir/6_final.rpt [list \
   instances [dict get $counts instances] \
@@ -140,4 +172,5 @@ write_summary $layout_dir/6_final.rpt [list \
   eco_cells_added [expr {[dict size $after] - [dict size $before]}] \
   eco_nets_rerouted [dict size $touched_nets] \
   {*}[timing_summary] \
+  {*}$mode_figures \
   router_violations $router_violations]

@@ -6,7 +6,26 @@ set stage_corners 1
 source $flow_dir/open.tcl
 source $flow_dir/stage_report.tcl
 set block [ord::get_db_block]
-read_tree_constraints
+
+# Time the modes as sign-off reads them when asked
+# The func constraints hold scan_en at 0 and the shift constraints at 1, so the
+# scan outputs are timed in shift alone and each repair below sees every path in
+# the modes that time it. The flow's single mode leaves scan_en free instead,
+# which times the scan outputs against core_clk.
+set signoff_modes [expr {[info exists ::env(ECO_SIGNOFF_MODES)] && $::env(ECO_SIGNOFF_MODES)}]
+if {$signoff_modes} {
+  set_mode func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [concat $lib_files $macro_lib_files]
+  define_scene shift_fast -mode shift -liberty [concat $fast_lib_files $macro_lib_files]
+  set_mode func
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+} else {
+  read_tree_constraints
+}
 
 # Route globally for the timing of the new cones
 # The old nets keep their wires, and the guides of every net give the estimates.
@@ -158,16 +177,28 @@ write_db $layout_dir/5_route.odb
 # Extract for the routed repair that follows
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/5_route.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $layout_dir/5_route.spef
 }
 report_checks -path_delay max -group_path_count 5 -format end > $layout_dir/5_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $layout_dir/5_route_paths.rpt
 report_check_types -max_slew -max_capacitance -violators >> $layout_dir/5_route_paths.rpt
+
+# Add the worst slack of each mode
+set mode_figures {}
+if {$signoff_modes} {
+  foreach mode {func shift} {
+    foreach {label delay} {setup max hold min} {
+      set slacks [lmap scene [get_scenes -modes $mode] {sta::worst_slack_scene $scene $delay}]
+      lappend mode_figures ${label}_wns_ps_$mode [format %.1f [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]]
+    }
+  }
+}
 set counts [instance_counts $block]
 write_summary $layout_dir/5_route.rpt [list \
   instances [dict get $counts instances] \
   hold_cells [dict get $counts hold_cells] \
   overflow $overflow \
   {*}[timing_summary] \
+  {*}$mode_figures \
   router_violations $router_violations]
