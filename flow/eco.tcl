@@ -120,6 +120,17 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $layout_dir/6_final_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 set router_violations [count_router_violations $layout_dir/6_final_drc.rpt]
+
+# Route again while violations are left
+# A further call goes on from the wires that the call before left. A layout
+# that routes clean at the first call, as every release up to 1.2 does, makes
+# no second call.
+for {set call 2} {$call <= 6 && $router_violations > 0} {incr call} {
+  puts "Router violations after call [expr {$call - 1}]: $router_violations"
+  detailed_route -output_drc $layout_dir/6_final_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set router_violations [count_router_violations $layout_dir/6_final_drc.rpt]
+}
 puts "Router violations: $router_violations"
 
 # Fill the rows

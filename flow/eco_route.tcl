@@ -165,7 +165,7 @@ set router_violations [count_router_violations $layout_dir/5_route_drc.rpt]
 # Route again while violations are left
 # The router stops when its count no longer falls, and a further call goes on
 # from the wires it left.
-for {set call 2} {$call <= 4 && $router_violations > 0} {incr call} {
+for {set call 2} {$call <= 6 && $router_violations > 0} {incr call} {
   puts "Router violations after call [expr {$call - 1}]: $router_violations"
   detailed_route -output_drc $layout_dir/5_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
