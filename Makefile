@@ -135,7 +135,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha
 	@cat $(LAYOUT_DIR)/5_route.rpt
 
 # Routed ECO, fill and final views
-$(LAYOUT_DIR)/6_final.sha: $(LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+$(LAYOUT_DIR)/6_final.sha: $(LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl flow/router_retry.tcl FORCE
 	$(update_stamp)
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
@@ -200,11 +200,14 @@ views-timing-ss:
 views-timing-ff:
 	$(call run_view,flow/views_timing.tcl,VIEWS_CORNER=ff,timing_ff)
 
+# A release may add constraints to both modes (VIEWS_EXTRA_SDC).
+VIEWS_EXTRA_SDC :=
+
 views-sdc-func:
-	$(call run_view,flow/views_sdc.tcl,VIEWS_MODE=func VIEWS_SDC=constraints/func.sdc,sdc_func)
+	$(call run_view,flow/views_sdc.tcl,VIEWS_MODE=func VIEWS_SDC="constraints/func.sdc $(VIEWS_EXTRA_SDC)",sdc_func)
 
 views-sdc-shift:
-	$(call run_view,flow/views_sdc.tcl,VIEWS_MODE=shift VIEWS_SDC=constraints/shift.sdc,sdc_shift)
+	$(call run_view,flow/views_sdc.tcl,VIEWS_MODE=shift VIEWS_SDC="constraints/shift.sdc $(VIEWS_EXTRA_SDC)",sdc_shift)
 
 # Copy the abstract and the timing models to views/ for committing
 update-views: views
@@ -522,7 +525,7 @@ $(ECO_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO_LAYOUT_DIR)/eco_1_netlist.sha
 # These stages share their file names with the layout's own, so they are left
 # out when a sub-make points LAYOUT_DIR at the ECO's folder (make eco-views).
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
-$(ECO_LAYOUT_DIR)/5_route.sha: $(ECO_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl FORCE
+$(ECO_LAYOUT_DIR)/5_route.sha: $(ECO_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl flow/router_retry.tcl FORCE
 	$(update_stamp)
 
 $(ECO_LAYOUT_DIR)/5_route.odb: $(ECO_LAYOUT_DIR)/5_route.sha
@@ -531,7 +534,7 @@ $(ECO_LAYOUT_DIR)/5_route.odb: $(ECO_LAYOUT_DIR)/5_route.sha
 	@cat $(ECO_LAYOUT_DIR)/5_route.rpt
 
 # Routed repair, fill and final views of the ECO, by the stage that closes 1.0
-$(ECO_LAYOUT_DIR)/6_final.sha: $(ECO_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+$(ECO_LAYOUT_DIR)/6_final.sha: $(ECO_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl flow/router_retry.tcl FORCE
 	$(update_stamp)
 
 $(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/6_final.sha
@@ -719,7 +722,7 @@ $(ECO2_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO2_LAYOUT_DIR)/eco_1_netlist.sha
 # As for 1.1, these stages are left out when a sub-make points LAYOUT_DIR at
 # the ECO's folder (make eco2-views).
 ifneq ($(LAYOUT_DIR),$(ECO2_LAYOUT_DIR))
-$(ECO2_LAYOUT_DIR)/5_route.sha: $(ECO2_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl FORCE
+$(ECO2_LAYOUT_DIR)/5_route.sha: $(ECO2_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl flow/router_retry.tcl FORCE
 	$(update_stamp)
 
 $(ECO2_LAYOUT_DIR)/5_route.odb: $(ECO2_LAYOUT_DIR)/5_route.sha
@@ -727,7 +730,7 @@ $(ECO2_LAYOUT_DIR)/5_route.odb: $(ECO2_LAYOUT_DIR)/5_route.sha
 	$(call timed,$(ECO2_ENV) $(call run_layout,flow/eco_route.tcl,$(ECO2_LAYOUT_DIR)/5_route.log),eco2_route)
 	@cat $(ECO2_LAYOUT_DIR)/5_route.rpt
 
-$(ECO2_LAYOUT_DIR)/6_final.sha: $(ECO2_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl FORCE
+$(ECO2_LAYOUT_DIR)/6_final.sha: $(ECO2_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl flow/router_retry.tcl FORCE
 	$(update_stamp)
 
 $(ECO2_LAYOUT_DIR)/6_final.odb: $(ECO2_LAYOUT_DIR)/6_final.sha
@@ -915,7 +918,8 @@ $(ECO3_DIR)/patch.tcl: $(ECO3_DIR)/patch.sha
 # Netlist edit, placement of the new cells, their clocks and scan
 # ECO_SIGNOFF_MODES=1 makes the repair stages time each path in the modes in
 # which sign-off times it, with the func and shift constraints.
-ECO3_ENV := LAYOUT_DIR=$(ECO3_LAYOUT_DIR) ECO_REPAIR_SCOPE=new ECO_UNGATED_LEAVES=1 ECO_SIGNOFF_MODES=1
+ECO3_ENV := LAYOUT_DIR=$(ECO3_LAYOUT_DIR) ECO_REPAIR_SCOPE=new ECO_UNGATED_LEAVES=1 ECO_SIGNOFF_MODES=1 \
+            ECO_EXTRA_SDC=constraints/tod_port_resets.sdc
 
 $(ECO3_LAYOUT_DIR)/eco_1_netlist.sha: $(ECO2_LAYOUT_DIR)/6_final.odb $(ECO3_DIR)/patch.tcl $(PLACE_SCRIPTS) flow/eco_netlist.tcl FORCE
 	$(update_stamp)
@@ -928,7 +932,7 @@ $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb: $(ECO3_LAYOUT_DIR)/eco_1_netlist.sha
 
 # Repair of the new cones, routing, fill and GDS
 ifneq ($(LAYOUT_DIR),$(ECO3_LAYOUT_DIR))
-$(ECO3_LAYOUT_DIR)/5_route.sha: $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl constraints/shift.sdc FORCE
+$(ECO3_LAYOUT_DIR)/5_route.sha: $(ECO3_LAYOUT_DIR)/eco_1_netlist.odb $(ROUTE_SCRIPTS) flow/eco_route.tcl flow/router_retry.tcl constraints/shift.sdc constraints/tod_port_resets.sdc FORCE
 	$(update_stamp)
 
 $(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
@@ -936,7 +940,7 @@ $(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
 	$(call timed,$(ECO3_ENV) $(call run_layout,flow/eco_route.tcl,$(ECO3_LAYOUT_DIR)/5_route.log),eco3_route)
 	@cat $(ECO3_LAYOUT_DIR)/5_route.rpt
 
-$(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl constraints/shift.sdc FORCE
+$(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl flow/router_retry.tcl constraints/shift.sdc constraints/tod_port_resets.sdc FORCE
 	$(update_stamp)
 
 $(ECO3_LAYOUT_DIR)/6_final.odb: $(ECO3_LAYOUT_DIR)/6_final.sha
@@ -957,7 +961,7 @@ ECO3_COMMITTED_VIEWS := views/eco3
 
 .PHONY: eco3-views update-eco3-views
 eco3-views:
-	@$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO3_LAYOUT_DIR)
+	@$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO3_LAYOUT_DIR) VIEWS_EXTRA_SDC=constraints/tod_port_resets.sdc
 
 update-eco3-views: eco3-views
 	@mkdir -p $(ECO3_COMMITTED_VIEWS)

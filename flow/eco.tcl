@@ -5,6 +5,7 @@ set stage_input_db $::env(LAYOUT_DIR)/5_route.odb
 set stage_corners 1
 source $flow_dir/open.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/router_retry.tcl
 set block [ord::get_db_block]
 
 # Add the shift mode's scenes when the modes are timed as sign-off reads them
@@ -32,6 +33,11 @@ if {$signoff_modes} {
   set ::clock_tree_built 1
   foreach mode {func shift} {
     read_sdc -mode $mode constraints/$mode.sdc
+    if {[info exists ::env(ECO_EXTRA_SDC)]} {
+      foreach file_name $::env(ECO_EXTRA_SDC) {
+        read_sdc -mode $mode $file_name
+      }
+    }
   }
 } else {
   read_tree_constraints
@@ -117,20 +123,7 @@ global_route -end_incremental
 
 # Route the touched nets in detail
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $layout_dir/6_final_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set router_violations [count_router_violations $layout_dir/6_final_drc.rpt]
-
-# Route again while violations are left
-# A further call goes on from the wires that the call before left. A layout
-# that routes clean at the first call, as every release up to 1.2 does, makes
-# no second call.
-for {set call 2} {$call <= 6 && $router_violations > 0} {incr call} {
-  puts "Router violations after call [expr {$call - 1}]: $router_violations"
-  detailed_route -output_drc $layout_dir/6_final_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  set router_violations [count_router_violations $layout_dir/6_final_drc.rpt]
-}
+set router_violations [route_until_clean $layout_dir/6_final_drc.rpt $bottom_layer $top_layer 6]
 puts "Router violations: $router_violations"
 
 # Fill the rows

@@ -5,6 +5,7 @@ set stage_input_db $::env(LAYOUT_DIR)/eco_1_netlist.odb
 set stage_corners 1
 source $flow_dir/open.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/router_retry.tcl
 set block [ord::get_db_block]
 
 # Time the modes as sign-off reads them when asked
@@ -22,6 +23,11 @@ if {$signoff_modes} {
   set ::clock_tree_built 1
   foreach mode {func shift} {
     read_sdc -mode $mode constraints/$mode.sdc
+    if {[info exists ::env(ECO_EXTRA_SDC)]} {
+      foreach file_name $::env(ECO_EXTRA_SDC) {
+        read_sdc -mode $mode $file_name
+      }
+    }
   }
 } else {
   read_tree_constraints
@@ -158,19 +164,7 @@ global_route -end_incremental
 
 # Route the nets without wires in detail
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $layout_dir/5_route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set router_violations [count_router_violations $layout_dir/5_route_drc.rpt]
-
-# Route again while violations are left
-# The router stops when its count no longer falls, and a further call goes on
-# from the wires it left.
-for {set call 2} {$call <= 6 && $router_violations > 0} {incr call} {
-  puts "Router violations after call [expr {$call - 1}]: $router_violations"
-  detailed_route -output_drc $layout_dir/5_route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  set router_violations [count_router_violations $layout_dir/5_route_drc.rpt]
-}
+set router_violations [route_until_clean $layout_dir/5_route_drc.rpt $bottom_layer $top_layer 6]
 puts "Router violations: $router_violations"
 write_db $layout_dir/5_route.odb
 

@@ -17,11 +17,11 @@ gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/tod_port_resets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/tod_port_resets.sdc"]
 
 # Macro power
 # The other SRAMs take 2 mW each, as the plan states; the banks' 6 mW is a limit.
@@ -134,6 +134,15 @@ reason = "the scan flops are swapped in and stitched after placement"
 figure = "bench_linerate_new_frames_lost"
 max = 0
 
+# Frames lost after each reset
+# A frame that starts after the interface's resume point of a reset, each
+# port's alone, the ToD and the core reset, and a port clock stopped inside its
+# reset, must be taken normally.
+[[goal]]
+figure = "frames_lost_after_resets"
+value = "bench_resume_ports_port0_frames_lost_after_reset + bench_resume_ports_port1_frames_lost_after_reset + bench_resume_ports_port2_frames_lost_after_reset + bench_resume_ports_port3_frames_lost_after_reset + bench_resume_time_tod_frames_lost_after_reset + bench_resume_time_core_frames_lost_after_reset + bench_clock_stop_port0_frames_lost_after_reset + bench_clock_stop_port2_frames_lost_after_reset + bench_clock_stop_port3_frames_lost_after_reset + bench_clock_stop_others_frames_lost_after_reset"
+max = 0
+
 # The frozen layout of release 1.2, as its DEF
 # Only the block's outside is kept. The netlist, logic, clock tree and
 # placement are not, because the port-reset patch changes the reset of the
@@ -181,6 +190,23 @@ build = "tclsh tests/faults/edit_netlist.tcl build/eco3/layout/6_final.v drive o
 command = "make --no-print-directory eco3-eqcheck"
 says = "FAIL eco3_final netlist against the synthesized netlist: not equivalent"
 needs = ["build/eco3/synth/ul_cwm.v", "build/eco3/synth/stages/*", "build/eco3/layout/6_final.v", "build/eco3/rtl/*"]
+
+# The counter proof of 1.3 is bound into the design's own counter block, so
+# that it covers every counter the block holds, the top of counter 53 too.
+[[fault]]
+name = "eco3_counter_top_inverted"
+build = "patch -s -p1 -d build/eco3 < tests/faults/counter_top_inverted.patch"
+command = "make --no-print-directory eco3-check-counters"
+says = "DONE (FAIL"
+needs = ["build/eco3/rtl/config_ctrl_counters.sv", "build/eco3/tb/counters_formal.sv", "build/eco3/tb/counters_formal.sby"]
+
+# The port reset clears the port's ToD copy again, as in release 1.2: the
+# reset cases lose the first frame after each port reset.
+[[fault]]
+name = "eco3_port_reset_clears_tod_copy"
+build = "sed -i 's/[.]rst_n           (1.b1),/.rst_n           (rx_rst_sync_n[p]),/' build/eco3/rtl/ul_cwm.sv"
+fails = "bench"
+needs = ["build/eco3/rtl/ul_cwm.sv"]
 
 # The statistics proof covers the arrival statistics, which 1.3 keeps.
 [[fault]]
