@@ -987,10 +987,10 @@ $(ECO3_DIR)/design.json: $(ECO3_DIR)/rtl.sha Makefile
 # cover units that no patch changes.
 ECO3_OWN_CHECKS := eco3-check-floorplan eco3-check-xprop eco3-check-slvt eco3-check-scan eco3-check-counters \
                    check-match check-stats eco3-check-list eco3-eqcheck eco3-clock-report eco3-gray-report \
-                   eco3-worst-paths eco3-check-writeback
+                   eco3-worst-paths eco3-check-writeback eco3-check-list-env
 ECO3_REPORTS    := FINAL_NETLIST=$(ECO3_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(ECO3_LAYOUT_DIR)/6_final.spef \
                    REPORT_DIR=$(ECO3_LAYOUT_DIR)
-ECO3_FORMAL     := counters list
+ECO3_FORMAL     := counters
 
 .PHONY: eco3-own-checks $(ECO3_OWN_CHECKS)
 eco3-own-checks:
@@ -1017,6 +1017,21 @@ $(addprefix eco3-check-,$(ECO3_FORMAL)): eco3-check-%:
 	sby -f -d $(ECO3_DIR)/formal/$* $(ECO3_DIR)/formal/$*_formal.sby > $(ECO3_DIR)/formal/$*.log 2>&1 \
 	  || { tail -5 $(ECO3_DIR)/formal/$*.log; exit 1; }
 	@grep 'DONE' $(ECO3_DIR)/formal/$*.log
+
+# The context-list proof of 1.3 has three tasks (the list's shape, its copy
+# with the shape assumed, and the order checks), and passes only when all do.
+eco3-check-list:
+	@mkdir -p $(ECO3_DIR)/formal
+	sed -e 's#^rtl/#$(abspath $(ECO3_RTL_DIR))/#' -e 's#^tb/#$(abspath $(ECO3_DIR))/tb/#' \
+	  $(ECO3_DIR)/tb/list_formal.sby > $(ECO3_DIR)/formal/list_formal.sby
+	rm -rf $(ECO3_DIR)/formal/list_*/
+	sby -f --prefix $(ECO3_DIR)/formal/list $(ECO3_DIR)/formal/list_formal.sby > $(ECO3_DIR)/formal/list.log 2>&1 \
+	  || { grep 'DONE' $(ECO3_DIR)/formal/list.log; tail -5 $(ECO3_DIR)/formal/list.log; exit 1; }
+	@grep 'DONE' $(ECO3_DIR)/formal/list.log
+
+# Every assumption of the context-list proof, checked in every bench run
+eco3-check-list-env: $(ECO3_DIR)/design.json
+	scripts/check_list_env.sh --design $(ECO3_DIR)/design.json --out $(BUILD)/list_env/eco3
 
 # The final netlist is proved against the synthesized netlist, which the first
 # run proves against the RTL, as for 1.2.
@@ -1101,7 +1116,8 @@ CI_LANE_FUNCTION_B := sources eco2-signoff-function eco3-signoff-function
 CI_LANE_LAYOUT     := sources route eco-layout eco2-layout eco3-layout eco3-signoff-layout
 CI_LANE_13_A       := eco3-layout layout-reports eco3-check-floorplan eco3-check-slvt eco3-check-counters \
                       eco3-check-list eco3-clock-report eco3-gray-report eco3-worst-paths
-CI_LANE_13_B       := eco3-layout eco3-check-scan eco3-eqcheck eco3-check-xprop eco3-check-writeback
+CI_LANE_13_B       := eco3-layout eco3-check-scan eco3-eqcheck eco3-check-xprop eco3-check-writeback \
+                      eco3-check-list-env
 $(call ci_chain,$(CI_LANE_FUNCTION_A))
 $(call ci_chain,$(CI_LANE_FUNCTION_B))
 $(call ci_chain,$(CI_LANE_LAYOUT))
