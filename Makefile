@@ -940,12 +940,18 @@ $(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
 	$(call timed,$(ECO3_ENV) $(call run_layout,flow/eco_route.tcl,$(ECO3_LAYOUT_DIR)/5_route.log),eco3_route)
 	@cat $(ECO3_LAYOUT_DIR)/5_route.rpt
 
+# The routed repair of 1.3 may size and buffer old cells too, because the
+# rerouting of the congested region south-west of the hub slowed old core
+# paths by up to 50 ps in the flow's reading. It also moves the new
+# synchronizer stages of the ToD capture onto their clock leaf.
+ECO3_FINAL_ENV := ECO_REPAIR_SCOPE=all ECO_LEAF_CELLS=u_tod_capture.u_port_reset_sync.*
+
 $(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl flow/router_retry.tcl constraints/shift.sdc constraints/tod_port_resets.sdc FORCE
 	$(update_stamp)
 
 $(ECO3_LAYOUT_DIR)/6_final.odb: $(ECO3_LAYOUT_DIR)/6_final.sha
 	@echo "ECO 1.3 routed repair and fill, log in $(ECO3_LAYOUT_DIR)/6_final.log"
-	$(call timed,$(ECO3_ENV) $(call run_layout,flow/eco.tcl,$(ECO3_LAYOUT_DIR)/6_final.log),eco3_final)
+	$(call timed,$(ECO3_ENV) $(ECO3_FINAL_ENV) $(call run_layout,flow/eco.tcl,$(ECO3_LAYOUT_DIR)/6_final.log),eco3_final)
 	@cat $(ECO3_LAYOUT_DIR)/6_final.rpt $(ECO3_LAYOUT_DIR)/6_final_clocks.rpt
 
 $(ECO3_LAYOUT_DIR)/6_final_gds.sha: $(ECO3_LAYOUT_DIR)/6_final.odb flow/settings.tcl flow/merge_gds.py FORCE

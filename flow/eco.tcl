@@ -56,6 +56,32 @@ proc cell_places {block} {
 }
 set before [cell_places $block]
 
+# Move the listed cells to the driver of their clock
+# The netlist edit places a new register among the cells that it connects to.
+# A synchronizer stage whose data come from afar then hangs far from its clock
+# leaf, which slows that leaf's edge. ECO_LEAF_CELLS names such cells, which
+# are moved onto their clock driver here and legalized with the repair.
+if {[info exists ::env(ECO_LEAF_CELLS)]} {
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $::env(ECO_LEAF_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {!$matched || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$clock_pin getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        $inst setLocation {*}[[$driver getInst] getLocation]
+        puts "ECO: [$inst getName] moved to its clock driver [[$driver getInst] getName]"
+      }
+    }
+  }
+}
+
 # Keep the routed repair of an ECO to its new cells when the scope is new
 # Every other cell keeps its master and its place.
 set kept_cells {}
