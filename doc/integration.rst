@@ -155,6 +155,14 @@ reset. Every clock must therefore run while any reset is asserted, and the
 handshakes below also need the clock of the other side. You may assert
 each reset at any time, for any length, in any order with the others.
 
+From release 1.3 a port reset leaves the port's copy of the time valid, so
+the first frame after it is stamped, and the ToD capture counts a port in
+reset as holding. At a loss of link the port's recovered clock may stop: keep
+``rx_rst_nN`` asserted from before the clock runs again until at least 10
+``rx_clkN`` cycles after, as the interface of ul_cwm states (Resets). A ToD
+reset then ends while that port's clock is stopped. After scan shift, assert
+every reset, ``tod_rst_n`` included, and load a new epoch pair.
+
 The block bounds the wire from each reset pin to its synchronizer by 1.0 ns
 and has no removal check there. The Liberty models show each reset pin as a
 setup and hold check against its own clock (the synchronizer's recovery and
@@ -222,6 +230,7 @@ Buffer handshake levels, read side, x4    core         ``rx_clkN``              
 ToD ``busy`` level                        ``tod_clk``  core and the four ports  1 x 5   1.0 ns
 ToD ``hold`` level of the core            core         ``tod_clk``              1       700 ps
 ToD ``hold`` levels of the ports          ``rx_clkN``  ``tod_clk``              4       1.0 ns
+Port reset levels (release 1.3)           ``rx_clkN``  ``tod_clk``              4       1.0 ns
 Reset pins                                pin          own synchronizer         6       1.0 ns
 Elastic buffer words                      ``rx_clkN``  core, inside the SRAM    64      none
 ========================================  ===========  =======================  ======  ======
