@@ -453,7 +453,8 @@ Reset              Effect
                    ``rx_rst_nN`` rises; a frame that starts earlier is ignored
                    and not counted. With n frames in the buffer behind the
                    one being read the end can come 3n core cycles later.
-                   See the table below for the counts.
+                   The port's copy of the time stays valid through the
+                   reset. See the table below for the counts.
 ``core_rst_n``     All contexts, sums, counters, registers and statistics are
                    lost. Every port empties its buffer and drops incoming frames,
                    ``cfg_ready`` and ``odu_valid`` are 0. After the release the
@@ -465,11 +466,33 @@ Reset              Effect
                    number starts again at 0.
 ``tod_rst_n``      The time becomes invalid in every domain until the count has
                    been followed again in each domain and a new epoch pair has
-                   been loaded. Headers arriving meanwhile are dropped.
+                   been loaded. Headers arriving meanwhile are dropped. Each
+                   port's copy of the time is invalid from at most 6
+                   ``rx_clkN`` cycles after ``tod_rst_n`` falls until at most
+                   27 ``rx_clkN`` cycles after it rises.
 =================  ==========================================================
 
 A configuration packet or an RU frame that starts in the first cycle after a
 reset and its handshake end is taken normally.
+
+A port reset does not reach the port's copy of the time. The first frame after
+the reset, the first whose first word comes after the handshake end, is
+therefore stamped with its arrival time and its headers are classified as in
+Combining. It is dropped as ``PORTn_NO_TIME`` only if the copy is invalid at
+its first word, which happens only around a ToD reset (table above) or after a
+stop of ``rx_clkN`` (below). A wrap of the count during a reset changes
+nothing.
+
+A loss of link can stop ``rx_clkN``, contrary to the rule above. In that case
+you must assert ``rx_rst_nN`` before the clock runs again and keep it low for
+at least 10 ``rx_clkN`` cycles after that. The port's copy keeps the count of
+its last edge while the clock is stopped. It takes the live count at the third
+edge after the restart and is valid again at most 10 edges after the restart.
+The count held during the stop is never stamped on a frame, and the first
+frame after the reset is stamped. A ToD reset does not end while any
+``rx_clkN`` is stopped, because the capture of the count waits until every
+port has cleared its copy, and the time stays invalid in every domain until
+that clock runs again.
 
 A port reset counts every frame that it affects exactly once. A frame has
 started once the port has sampled its first word, and the last word that the

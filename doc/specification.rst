@@ -187,6 +187,66 @@ steps of exactly +1 with no step other than 0 or +1, and falls at any other
 step. A receiver's own reset needs no handshake, because the count does not
 jump for it.
 
+Only the core's copy takes its domain reset into ``hold``. The four port
+copies have their ``reset`` input tied inactive, so their ``hold`` is
+``sync(busy)`` alone, and a port reset neither clears the copy nor drops its
+``valid``. The copy follows the count through the port reset and its buffer
+handshake, and the first frame after the reset is stamped (design review, row
+B11). When a port reset cleared the copy, it saw a jump from zero to the live
+count after the release and was valid again only 12 or 13 ``rx_clkN`` cycles
+after ``rx_rst_nN`` rose, while the buffer handshake ends after about 10.
+
+=====================================  ===================================================
+Case                                   Port copy of the count
+=====================================  ===================================================
+port reset, every clock running        Stays valid and follows every step. A wrap of the
+                                       count during the reset is a step of +1.
+ToD reset alone                        Falls within 3 ``rx_clkN`` cycles of ``busy``
+                                       reaching the port, at most 6 cycles after
+                                       ``tod_rst_n`` falls. Valid again at most 27 cycles
+                                       after ``tod_rst_n`` rises, as derived below.
+port and ToD resets overlapping        As for the ToD reset alone, in either order, because
+                                       the port reset does not reach the copy.
+``rx_clkN`` stopped inside a port      Keeps the count and ``valid`` of its last edge. See
+reset, then restarted                  the paragraph below.
+ToD reset while an ``rx_clkN`` is      The capture side waits for that port's ``hold``, so
+stopped                                every copy stays invalid until the clock runs again.
+=====================================  ===================================================
+
+The bound of 27 is the sum of two parts. The capture side takes eight
+``tod_clk`` edges after ``tod_rst_n`` rises (two of reset synchronizer, four
+of settling, one to clear and one to resume), which is 32 ns, and ``busy``
+crosses in 1 ns. The port then takes 13 ``rx_clkN`` edges: three to leave
+``hold``, its first live sample at the fourth, up to seven more until that
+sample has advanced by four ticks (16 ns), and two to pass it through the
+synchronizer and compare it. That is 66.3 ns, or 26 cycles, and one edge more
+covers a late sample of ``busy``. The bound of 6 on the fall is one
+``tod_clk`` edge to set ``busy``, 1 ns of crossing, and three ``rx_clkN``
+edges to set ``hold`` and clear ``valid``, with one edge more for a late
+sample (15.2 ns).
+
+After a stop of ``rx_clkN`` the copy gives the old count with ``valid`` until
+the third edge after the restart, because the old count is still in its
+synchronizer. At the third edge it takes the live count, sees the jump and
+drops ``valid``. Its first live sample is taken at the first edge, and it is
+valid again once four ticks have followed, at most 10 edges after the restart.
+The old count is never stamped on a frame, because the port reset must be
+asserted when the clock restarts. The write side's ``hold`` then rises at the
+first edge, and the parser is in reset from the second edge on, which discards
+what it took at the first. A stop that lasts a whole number of wraps of the
+count (262.144 us) to within one tick looks like a step of 0 or +1, and the
+copy stays valid. That is harmless, because the old count then equals the live
+one.
+
+With the port copies out of the port reset, a port shows ``hold`` to the
+capture side only after its own clock has carried ``busy`` in. A ToD reset
+therefore does not end while a port clock is stopped, even if that port is in
+reset, and the time stays invalid in every domain until the clock runs again.
+When the port reset still reached the copy, a port that had taken one edge of
+its reset before its clock stopped showed ``hold``, and a ToD reset could end
+without it. The interface asks every clock to run during a reset, so this case
+lies outside its rules.
+
 Time base
 ---------
 
