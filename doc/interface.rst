@@ -484,15 +484,20 @@ stop of ``rx_clkN`` (below). A wrap of the count during a reset changes
 nothing.
 
 A loss of link can stop ``rx_clkN``, contrary to the rule above. In that case
-you must assert ``rx_rst_nN`` before the clock runs again and keep it low for
-at least 10 ``rx_clkN`` cycles after that. The port's copy keeps the count of
-its last edge while the clock is stopped. It takes the live count at the third
-edge after the restart and is valid again at most 10 edges after the restart.
-The count held during the stop is never stamped on a frame, and the first
-frame after the reset is stamped. A ToD reset does not end while any
-``rx_clkN`` is stopped, because the capture of the count waits until every
-port has cleared its copy, and the time stays invalid in every domain until
-that clock runs again.
+you must assert ``rx_rst_nN`` before the clock runs again, or while it is
+stopped, and keep it low for at least 10 ``rx_clkN`` cycles after the clock
+runs again. The port's copy keeps the count of its last edge while the clock
+is stopped. It takes the live count within the first five edges after the
+restart and is valid again at most 13 edges after the restart. The count held
+during the stop is never stamped on a frame, and the first frame after the
+reset is stamped. While a port is in reset, a ToD reset ends without waiting
+for that port, even if its clock is stopped, so the time and the other ports'
+traffic do not depend on a port that has lost its link.
+
+After scan shift the contents of every register, the time and the epoch
+registers included, are those that the chains left. Assert every reset,
+``tod_rst_n`` included, before you return to functional operation, and load
+an epoch pair again.
 
 A port reset counts every frame that it affects exactly once. A frame has
 started once the port has sampled its first word, and the last word that the

@@ -209,8 +209,9 @@ port and ToD resets overlapping        As for the ToD reset alone, in either ord
                                        the port reset does not reach the copy.
 ``rx_clkN`` stopped inside a port      Keeps the count and ``valid`` of its last edge. See
 reset, then restarted                  the paragraph below.
-ToD reset while an ``rx_clkN`` is      The capture side waits for that port's ``hold``, so
-stopped                                every copy stays invalid until the clock runs again.
+ToD reset while a port in reset has    The capture side counts that port as holding, so
+its ``rx_clkN`` stopped                the ToD reset ends without it. The port's copy takes
+                                       the live count when its clock runs again.
 =====================================  ===================================================
 
 The bound of 27 is the sum of two parts. The capture side takes eight
@@ -230,6 +231,10 @@ the third edge after the restart, because the old count is still in its
 synchronizer. At the third edge it takes the live count, sees the jump and
 drops ``valid``. Its first live sample is taken at the first edge, and it is
 valid again once four ticks have followed, at most 10 edges after the restart.
+If the clock stopped while the copy was holding for a ToD reset, the frozen
+synchronizer of ``busy`` keeps ``hold`` until the third edge, the first live
+sample is taken at the fourth, and the copy is valid again at most 13 edges
+after the restart.
 The old count is never stamped on a frame, because the port reset must be
 asserted when the clock restarts. The write side's ``hold`` then rises at the
 first edge, and the parser is in reset from the second edge on, which discards
@@ -239,13 +244,17 @@ copy stays valid. That is harmless, because the old count then equals the live
 one.
 
 With the port copies out of the port reset, a port shows ``hold`` to the
-capture side only after its own clock has carried ``busy`` in. A ToD reset
-therefore does not end while a port clock is stopped, even if that port is in
-reset, and the time stays invalid in every domain until the clock runs again.
-When the port reset still reached the copy, a port that had taken one edge of
-its reset before its clock stopped showed ``hold``, and a ToD reset could end
-without it. The interface asks every clock to run during a reset, so this case
-lies outside its rules.
+capture side only after its own clock has carried ``busy`` in, which a stopped
+clock never does. The capture side therefore also reads each port's reset
+level, synchronized to ``tod_clk`` (``u_port_reset_sync``), and counts a port
+as holding while its reset is asserted. The reset level falls without a clock,
+because the reset synchronizer asserts asynchronously, so a ToD reset ends
+while a port in reset has its clock stopped, and the core and the other ports
+get the time back. A port in reset whose clock runs still holds for itself
+before the count is cleared, because the four settling cycles cover its
+crossing of ``busy``, so no jump of the count is sampled while every clock
+runs. A stopped port's copy sees the jump to the live count when its clock
+runs again, which the paragraph above covers.
 
 Time base
 ---------
