@@ -656,13 +656,105 @@ rows B1 and B2.
        clears the port's ToD copy, which qualifies again about 13 rx cycles
        after the release, while the buffer handshake ends at 7 (1.1) or 10
        (1.2). Releases 1.0 and 1.1 have the same fault.
-     - Open. Found fix: the port reset no longer resets the port's ToD copy,
-       which only a ToD reset must clear. With it ``flush_long`` and every
-       bench run pass on RTL, but the ECO with it missed setup in the
-       flow's estimate (-13.2 and -15.7 ps in two tries of run 20, and
-       -12.8 ps in run 21 on the scan output of chain 3, which sign-off
-       times only in mode shift). With the fix (``eco/tod_copy.patch``),
-       run 21 passed sign-off's bench, coverage, mutants, equiv and slack
-       (+9.6 / +2.6 ps); its whole sign-off was not run, so 1.2 does not
-       carry it.
-     - ``make eco2-check-flush-long`` (fails; ``signoff/pending``)
+     - Release 1.3: the port reset no longer reaches the port's ToD copy,
+       which only the ToD reset handshake clears (specification, ToD reset).
+       The first frame after a port reset is stamped and taken.
+     - ``flush_long`` and ``resume_ports`` (each port reset alone, a frame in
+       the first cycle after the handshake; both fail on 1.2)
+
+Review of release 1.3
+---------------------
+
+The change of release 1.3, which keeps each port's ToD copy out of the port
+reset, was reviewed from the requirements, the specification and the change
+alone, before the release's layout. The reviewed cases were worked cycle by
+cycle, and some of them in a simulation of the reset synchronizers, the ToD
+capture, two port copies and the core copy with the buffer sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - Port 0's reset is asserted, two edges pass and ``rx_clk0`` stops (loss
+       of link). A ToD reset then follows. Port 0's copy no longer takes its
+       reset into ``hold``, so it never acknowledges, the capture keeps
+       ``busy`` and the time is invalid in every domain until the link comes
+       back. In release 1.2 the port reset raised ``hold`` and the ToD reset
+       ended in about 32 ns.
+     - The capture side reads each port's reset level through a two-flop
+       synchronizer and counts a port in reset as holding. The level falls
+       without a clock, so the ToD reset ends without the stopped port.
+     - ``clock_stop`` (fails without the fix)
+   * - C2
+     - low
+     - With a ToD reset during a clock stop, the port's copy was valid again
+       only about 20 to 25 edges after the restart, where the interface said
+       at most 10, and the first frame after the reset could be dropped as
+       ``PORTn_NO_TIME``.
+     - With C1's fix the copy is valid again at most 10 edges after the
+       restart, or 13 in the case of C3. The interface states both.
+     - ``clock_stop``
+   * - C3
+     - low
+     - The specification said that a ToD reset does not end while any port
+       clock is stopped. It does end when the clock stopped after the copy
+       had entered ``hold``, and the copy is then valid again only at the
+       13th edge after the restart, not the 10th.
+     - Corrected in the specification (ToD reset) and the interface
+       (Resets).
+     - ``clock_stop`` (port 3)
+   * - C4
+     - low
+     - The plan resets every domain's ToD synchronizer with the AND of the
+       ToD reset and the domain's own reset, which no longer holds for the
+       ports.
+     - The specification states that the port copies' reset inputs are tied
+       inactive and why (ToD reset).
+     - reading of the text
+   * - C5
+     - low
+     - After scan shift the port copies, the time and the epoch registers
+       hold what the chains left, and the port reset no longer clears the
+       copies. The interface gave no reset sequence for the return to
+       functional operation.
+     - The interface asks for every reset, ``tod_rst_n`` included, and a new
+       epoch pair after scan shift.
+     - ``make eco3-check-xprop`` (every reset from an unknown state)
+   * - C6
+     - none
+     - A port reset that ends while a step of the count crosses into the
+       port.
+     - Holds: the reset no longer reaches the copy, and the step is sampled
+       as old or new.
+     - ``resume_ports``
+   * - C7
+     - none
+     - The ToD reset alone in mid-traffic, and the bounds of 6 and 27
+       ``rx_clkN`` cycles: recomputed as 15.2 ns and 66.7 ns, and at most
+       4.94 and 25.21 cycles over 20,000 simulated phases.
+     - Holds. The bound of 27 counts a late sample twice and is
+       conservative.
+     - ``resume_time``
+   * - C8
+     - none
+     - Port and ToD resets overlapping and ending in either order, a frame
+       whose first word comes in the first cycle after the handshake, and a
+       wrap of the count across the reset.
+     - Holds: the copy follows only the ToD handshake, and a wrap is a step
+       of +1.
+     - ``resume_ports``, ``resume_time``, ``clock_stop``
+   * - C9
+     - none
+     - The rx clock stopped inside a port reset: can the old count be
+       stamped?
+     - Holds: the copy shows the old count with ``valid`` up to the third
+       edge after the restart, while the parser is in reset from the second
+       edge and discards what it sampled at the first.
+     - ``clock_stop``
