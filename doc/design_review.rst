@@ -749,7 +749,9 @@ capture, two port copies and the core copy with the buffer sides.
        wrap of the count across the reset.
      - Holds: the copy follows only the ToD handshake, and a wrap is a step
        of +1.
-     - ``resume_ports``, ``resume_time``, ``clock_stop``
+     - ``resume_ports``, ``resume_time``, ``clock_stop`` (the ToD reset
+       ending first); the port reset ending first inside a ToD reset is not
+       run
    * - C9
      - none
      - The rx clock stopped inside a port reset: can the old count be
