@@ -760,3 +760,17 @@ capture, two port copies and the core copy with the buffer sides.
        edge after the restart, while the parser is in reset from the second
        edge and discards what it sampled at the first.
      - ``clock_stop``
+   * - C10
+     - low
+     - Found by sign-off's crossings check on the 1.3 layout, after the
+       review. The mask of ports in reset is built as
+       ``RECEIVERS'(~port_rst_n)``, and the cast widens the operand before
+       the inversion, so the core's bit is 1 and the capture never waits for
+       the core copy's ``hold``. Synthesis removed the core's hold
+       synchronizer. The core copy holds within three core cycles of
+       ``busy``, well inside the 16 ns of settling, so no jump is sampled
+       while the core clock runs, but the handshake differs from the
+       specification.
+     - Open in release 1.3: the mask must be ``{1'b0, ~port_rst_n}``. The
+       layout of 1.3 was made before it was found.
+     - sign-off ``crossings`` (fails on 1.3)
