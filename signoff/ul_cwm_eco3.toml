@@ -208,6 +208,15 @@ build = "sed -i 's/[.]rst_n           (1.b1),/.rst_n           (rx_rst_sync_n[p]
 fails = "bench"
 needs = ["build/eco3/rtl/ul_cwm.sv"]
 
+# The core's bit of the ToD capture's mask of ports in reset is set again, as
+# in the first layout of 1.3 (design review C10): the capture's assertion
+# fails in the bench.
+[[fault]]
+name = "eco3_core_counted_in_port_reset"
+build = '''sed -i "s/{{(RECEIVERS - PORTS){1'b0}}, ~port_rst_n}/RECEIVERS'(~port_rst_n)/" build/eco3/rtl/tod_capture.sv'''
+fails = "bench"
+needs = ["build/eco3/rtl/tod_capture.sv"]
+
 # The statistics proof covers the arrival statistics, which 1.3 keeps.
 [[fault]]
 name = "hist_sweep_reads"
