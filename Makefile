@@ -912,7 +912,7 @@ $(ECO3_DIR)/patch.sha: $(ECO2_NETLIST) $(ECO3_NETLIST) $(ECO2_LAYOUT_DIR)/6_fina
 $(ECO3_DIR)/patch.tcl: $(ECO3_DIR)/patch.sha
 	$(call timed,python3 flow/eco_diff.py --old $(ECO2_NETLIST) --new $(ECO3_NETLIST) --layout $(ECO2_LAYOUT_DIR)/6_final.v \
 	  $(foreach lef,$(ECO_LEF),--lef '$(lef)') $(foreach unit,$(ECO3_UNITS),--unit '$(unit)') \
-	  $(foreach kept,$(ECO3_KEPT),--keep '$(kept)') --match function --liberty '$(ECO2_LIBERTY)' --prefix eco3_ \
+	  $(foreach kept,$(ECO3_KEPT),--keep '$(kept)') --match function --liberty '$(ECO2_LIBERTY)' --prefix eco3_ --through-port-buffers \
 	  --out $@ | tee $(ECO3_DIR)/patch.log,eco3_diff)
 
 # Netlist edit, placement of the new cells, their clocks and scan

@@ -620,6 +620,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[],
                         help="Liberty file or pattern with the cell functions (--match function)")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the function match")
+    parser.add_argument("--through-port-buffers", action="store_true",
+                        help="read an input port through the layout's buffer of that port")
     args = parser.parse_args()
 
     lef_files = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
@@ -654,6 +656,26 @@ def main():
     old_seq = sequential(old)
     new_seq = sequential(new)
     layout_seq = sequential(layout)
+
+    # Output net of each input port's buffer in the layout
+    # The layout has a buffer of its own behind every switching input, which
+    # the synthesized netlist lacks. A copied cone that read the port's net
+    # would take that buffer's last load, and the edit would sweep the buffer,
+    # leaving the port to drive logic directly. With --through-port-buffers the
+    # cones read the buffer's output instead.
+    port_buffer_output = {}
+    if args.through_port_buffers:
+        for port in sorted(layout.inputs):
+            loads = layout.loads.get(port, [])
+            if len(loads) != 1:
+                continue
+            master, pins = layout.cells[loads[0][0]]
+            if not master.startswith("BUF"):
+                continue
+            outputs = [nets[0] for pin, nets in pins.items() if DIRECTIONS[master].get(pin) == "OUTPUT"]
+            if len(outputs) == 1:
+                port_buffer_output[port] = outputs[0]
+        print(f"eco_diff: {len(port_buffer_output)} input ports read through their buffers")
     removed = sorted(set(old_seq) - set(new_seq))
     added = sorted(set(new_seq) - set(old_seq))
     for key in added:
@@ -725,7 +747,7 @@ def main():
         if net.startswith("1'b"):
             result = ("constant", net[-1])
         elif net in new.inputs:
-            result = ("net", net)
+            result = ("net", port_buffer_output.get(net, net))
         else:
             name, pin, bit = new.driver[net]
             master, pins = new.cells[name]
