@@ -171,6 +171,76 @@ foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $layout_dir/6_final.spef
 }
 
+# Repair the slews that the final routes show
+# The router lengthens some of the nets that it takes round a crowded region,
+# after the repair above has read their earlier routes, and a few then pass the
+# slew limit. ECO_SLEW_ROUNDS sets the rounds of repair on the extracted routes
+# (none unless given): each buffers or sizes the drivers of the nets that miss,
+# legalizes the new cells with every other cell locked, reroutes the nets they
+# touch and extracts again. A round runs only while a slew or load misses.
+set slew_rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] ? $::env(ECO_SLEW_ROUNDS) : 0}]
+set slew_rounds_run 0
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  set slew_misses [sta::max_slew_violation_count]
+  set load_misses [sta::max_capacitance_violation_count]
+  puts "ECO slew round $round: $slew_misses slew and $load_misses load misses on the final routes"
+  if {$slew_misses == 0 && $load_misses == 0} {
+    break
+  }
+  incr slew_rounds_run
+  remove_fillers
+  set before_round [cell_places $block]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_round [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set after_round [cell_places $block]
+  set round_nets [dict create]
+  dict for {name place} $after_round {
+    if {[dict exists $before_round $name] && [dict get $before_round $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set round_nets [$net getName] $net
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $round_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO slew round $round: [expr {[dict size $after_round] - [dict size $before_round]}] cells added, [dict size $round_nets] nets rerouted"
+  global_route -end_incremental
+  set router_violations [route_until_clean $layout_dir/6_final_drc.rpt $bottom_layer $top_layer 6]
+  puts "Router violations: $router_violations"
+  set after $after_round
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  write_db $layout_dir/6_final.odb
+  write_def $layout_dir/6_final.def
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $layout_dir/6_final.v
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/6_final.spef
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $layout_dir/6_final.spef
+  }
+}
+
 # Report the stage
 set figures [clock_figures $clock_ports]
 set channel [open $layout_dir/6_final_clocks.rpt w]
@@ -203,4 +273,5 @@ write_summary $layout_dir/6_final.rpt [list \
   eco_nets_rerouted [dict size $touched_nets] \
   {*}[timing_summary] \
   {*}$mode_figures \
-  router_violations $router_violations]
+  router_violations $router_violations \
+  {*}[expr {$slew_rounds > 0 ? [list slew_rounds $slew_rounds_run] : {}}]]
