@@ -306,12 +306,13 @@ gray-report:
 # Each mode is timed in a session of its own, as sign-off does, and the sections
 # are joined into one report.
 TIMING_MODES := func shift
+TIMING_EXTRA_SDC :=
 
 .PHONY: worst-paths
 worst-paths:
 	@status=0; \
 	for mode in $(TIMING_MODES); do \
-	  TIMING_MODE=$$mode TIMING_SDC=constraints/$$mode.sdc \
+	  TIMING_MODE=$$mode TIMING_SDC="constraints/$$mode.sdc $(TIMING_EXTRA_SDC)" \
 	    $(call run_report,scripts/worst_paths.tcl,6_final_worst_paths_$$mode) || status=1; \
 	done; \
 	rm -f $(REPORT_DIR)/6_final_worst_paths.rpt; \
@@ -1056,7 +1057,7 @@ eco3-gray-report:
 	@$(MAKE) --no-print-directory gray-report $(ECO3_REPORTS)
 
 eco3-worst-paths:
-	@$(MAKE) --no-print-directory worst-paths $(ECO3_REPORTS)
+	@$(MAKE) --no-print-directory worst-paths $(ECO3_REPORTS) TIMING_EXTRA_SDC=constraints/tod_port_resets.sdc
 
 eco3-check-writeback:
 	scripts/check_writeback.sh --rtl $(ECO3_RTL_DIR) --out $(BUILD)/writeback/eco3

@@ -16,7 +16,8 @@ set mode $::env(TIMING_MODE)
 set report_file $::env(REPORT_FILE)
 file delete -force $report_file
 set spef_files [dict create slow $::env(TIMING_SPEF_SLOW) fast $::env(TIMING_SPEF_FAST)]
-foreach file [list $::env(FLOW_SETTINGS) $::env(TIMING_SDC) $::env(TIMING_NETLIST) {*}[dict values $spef_files]] {
+# TIMING_SDC lists the mode's constraint files, read in order
+foreach file [list $::env(FLOW_SETTINGS) {*}$::env(TIMING_SDC) $::env(TIMING_NETLIST) {*}[dict values $spef_files]] {
   if {![file isfile $file]} {
     fail "missing file $file"
   }
@@ -52,7 +53,9 @@ if {[llength $unlinked] > 0} {
 
 # Read the mode's constraints with the built tree
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+foreach file $::env(TIMING_SDC) {
+  read_sdc $file
+}
 with_output_to_variable units {report_units}
 if {![regexp {time 1ps} $units]} {
   fail "the time unit is not 1 ps"
