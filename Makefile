@@ -944,12 +944,9 @@ $(ECO3_LAYOUT_DIR)/5_route.odb: $(ECO3_LAYOUT_DIR)/5_route.sha
 # The routed repair of 1.3 may size and buffer old cells too, because the
 # rerouting of the congested region south-west of the hub slowed old core
 # paths by up to 50 ps in the flow's reading. It also moves the new
-# synchronizer stages of the ToD capture onto their clock leaf. Its setup
-# repair may spend area on buffering the SRAM read nets that the rerouting
-# lengthened, which the default weighing took back, and up to two further
-# rounds repair slew, setup and hold on the final routes.
-ECO3_FINAL_ENV := ECO_REPAIR_SCOPE=all ECO_LEAF_CELLS=u_tod_capture.u_port_reset_sync.* \
-                  ECO_AREA_PER_PERIOD=20 ECO_FINAL_ROUNDS=2
+# synchronizer stages of the ToD capture onto their clock leaf, and repairs
+# in up to two further rounds the slews that the final routes show.
+ECO3_FINAL_ENV := ECO_REPAIR_SCOPE=all ECO_LEAF_CELLS=u_tod_capture.u_port_reset_sync.* ECO_SLEW_ROUNDS=2
 
 $(ECO3_LAYOUT_DIR)/6_final.sha: $(ECO3_LAYOUT_DIR)/5_route.odb $(ROUTE_SCRIPTS) flow/eco.tcl flow/router_retry.tcl constraints/shift.sdc constraints/tod_port_resets.sdc FORCE
 	$(update_stamp)

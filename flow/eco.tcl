@@ -107,12 +107,6 @@ if {[info exists ::env(ECO_REPAIR_SCOPE)] && $::env(ECO_REPAIR_SCOPE) eq "new"} 
 # earlier stages hid.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-# ECO_AREA_PER_PERIOD lets setup repair spend more area on a slack step than
-# the repair's default weighing, which took back the buffering of 1.3's SRAM
-# read nets that the rerouting lengthened (none unless given).
-if {[info exists ::env(ECO_AREA_PER_PERIOD)]} {
-  set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
@@ -177,44 +171,30 @@ foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $layout_dir/6_final.spef
 }
 
-# Repair again on the final routes
+# Repair the slews that the final routes show
 # The router lengthens some of the nets that it takes round a crowded region,
-# after the repair above has read their earlier routes: a few then pass the
-# slew limit, and old paths through them slow down. ECO_FINAL_ROUNDS sets the
-# rounds of repair on the extracted final routes (none unless given). A round
-# runs while a slew or load misses or setup misses in any scene: it repairs
-# slew, setup and hold, legalizes the new and resized cells with every other
-# cell locked, reroutes the nets they touch and extracts again. Setup is
-# repaired in the same round as slew, because a slew buffer on a long net
-# slows the paths through it.
-proc final_setup_slack {} {
-  return [tcl::mathfunc::min {*}[lmap scene [get_scenes] {sta::worst_slack_scene $scene max}]]
-}
-set final_rounds [expr {[info exists ::env(ECO_FINAL_ROUNDS)] ? $::env(ECO_FINAL_ROUNDS) : 0}]
-set final_rounds_run 0
-for {set round 1} {$round <= $final_rounds} {incr round} {
+# after the repair above has read their earlier routes, and a few then pass the
+# slew limit. ECO_SLEW_ROUNDS sets the rounds of repair on the extracted routes
+# (none unless given): each buffers or sizes the drivers of the nets that miss,
+# legalizes the new cells with every other cell locked, reroutes the nets they
+# touch and extracts again. A round runs only while a slew or load misses.
+set slew_rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] ? $::env(ECO_SLEW_ROUNDS) : 0}]
+set slew_rounds_run 0
+for {set round 1} {$round <= $slew_rounds} {incr round} {
   set slew_misses [sta::max_slew_violation_count]
   set load_misses [sta::max_capacitance_violation_count]
-  set setup_slack [sta::time_sta_ui [final_setup_slack]]
-  puts "ECO final round $round: $slew_misses slew and $load_misses load misses, setup [format %.1f $setup_slack] ps on the final routes"
-  if {$slew_misses == 0 && $load_misses == 0 && $setup_slack >= 0} {
+  puts "ECO slew round $round: $slew_misses slew and $load_misses load misses on the final routes"
+  if {$slew_misses == 0 && $load_misses == 0} {
     break
   }
-  incr final_rounds_run
+  incr slew_rounds_run
   remove_fillers
   set before_round [cell_places $block]
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
-  set_dont_use $hold_cells
-  set repaired [cell_places $block]
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_round $name] && [dict get $before_round $name] eq [dict get $repaired $name]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before_round [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -243,7 +223,7 @@ for {set round 1} {$round <= $final_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO final round $round: [expr {[dict size $after_round] - [dict size $before_round]}] cells added, [dict size $round_nets] nets rerouted"
+  puts "ECO slew round $round: [expr {[dict size $after_round] - [dict size $before_round]}] cells added, [dict size $round_nets] nets rerouted"
   global_route -end_incremental
   set router_violations [route_until_clean $layout_dir/6_final_drc.rpt $bottom_layer $top_layer 6]
   puts "Router violations: $router_violations"
@@ -259,9 +239,6 @@ for {set round 1} {$round <= $final_rounds} {incr round} {
   foreach scene [get_scenes] {
     read_spef -corner [get_name $scene] $layout_dir/6_final.spef
   }
-}
-if {$final_rounds > 0} {
-  puts "ECO final rounds: $final_rounds_run run; [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses, setup [format %.1f [sta::time_sta_ui [final_setup_slack]]] ps left"
 }
 
 # Report the stage
@@ -297,4 +274,4 @@ write_summary $layout_dir/6_final.rpt [list \
   {*}[timing_summary] \
   {*}$mode_figures \
   router_violations $router_violations \
-  {*}[expr {$final_rounds > 0 ? [list final_rounds $final_rounds_run] : {}}]]
+  {*}[expr {$slew_rounds > 0 ? [list slew_rounds $slew_rounds_run] : {}}]]
