@@ -29,6 +29,8 @@ Run  Stage reached  Commit                  WNS ps    TNS ns  Hold ps  Overflow 
 19   RTL, A4        902ed71..b36bda5        n/a       n/a     n/a      n/a        n/a     n/a
 20   sign-off, 1.2  d46f359                 +8.9      0       +1.3     301 (grt)  n/a     n/a
 21   sign-off, 1.2  b92cf77, 7a7f2b0        +9.0      0       +1.4     210 (grt)  0       43,396
+22   sign-off, 1.3  899fea9                 -28.9     -0.058  +1.9     2,907 grt  0       43,423
+23   sign-off, 1.3  2de151e (0cbecda flow)  -86.4     -0.700  +0.4     2,416 grt  0       43,429
 ===  =============  ======================  ========  ======  =======  =========  ======  =========
 
 Run 01 is at 48 contexts, run 02 at 12. Run 09's figures are the flow's
@@ -46,3 +48,9 @@ its sign-off stopped at a failed ``equiv`` before ``drc`` and before the area
 figures. Run 21 is the whole sign-off of 1.2 with ``--record`` (commit
 b92cf77) and ``--release`` (commit 7a7f2b0) on one layout; its overflow is
 that of the ECO's incremental global route, which detailed routing cleared.
+Run 22 is the whole sign-off of 1.3 with ``--record``; its overflow is that of
+the incremental global route of the ECO's repair, which five router calls
+cleared.
+Run 23 is the whole sign-off of the second layout of 1.3 with ``--record``;
+its overflow is that of the ECO's incremental global route, which the router
+cleared.

@@ -64,3 +64,63 @@ ul_cwm_eco2,setup_slack_ns,0.009045
 ul_cwm_eco2,synth_cells,114013
 ul_cwm_eco2,timed_endpoints,118466
 ul_cwm_eco2,wire_length_um,1.51047e+06
+ul_cwm_eco3,bench_backpressure_frames_counted,272
+ul_cwm_eco3,bench_clock_stop_frames_counted,392
+ul_cwm_eco3,bench_clock_stop_others_frames_lost_after_reset,0
+ul_cwm_eco3,bench_clock_stop_port0_frames_lost_after_reset,0
+ul_cwm_eco3,bench_clock_stop_port0_resume_rx_cycles,10
+ul_cwm_eco3,bench_clock_stop_port2_frames_lost_after_reset,0
+ul_cwm_eco3,bench_clock_stop_port2_resume_rx_cycles,10
+ul_cwm_eco3,bench_clock_stop_port3_frames_lost_after_reset,0
+ul_cwm_eco3,bench_clock_stop_port3_resume_rx_cycles,10
+ul_cwm_eco3,bench_errors_frames_counted,42
+ul_cwm_eco3,bench_flush_frames_counted,52
+ul_cwm_eco3,bench_flush_long_frames_counted,187
+ul_cwm_eco3,bench_flush_long_port2_resume_rx_cycles,13
+ul_cwm_eco3,bench_flush_long_port3_resume_rx_cycles,33
+ul_cwm_eco3,bench_flush_port0_resume_rx_cycles,16
+ul_cwm_eco3,bench_flush_port1_resume_rx_cycles,16
+ul_cwm_eco3,bench_flush_port2_resume_rx_cycles,16
+ul_cwm_eco3,bench_flush_port3_resume_rx_cycles,16
+ul_cwm_eco3,bench_linerate_new_drop_credit,0
+ul_cwm_eco3,bench_linerate_new_drop_early,0
+ul_cwm_eco3,bench_linerate_new_drop_late,0
+ul_cwm_eco3,bench_linerate_new_drop_pool,0
+ul_cwm_eco3,bench_linerate_new_drop_stream,0
+ul_cwm_eco3,bench_linerate_new_drop_table,1856
+ul_cwm_eco3,bench_linerate_new_drop_time,0
+ul_cwm_eco3,bench_linerate_new_frames_counted,64
+ul_cwm_eco3,bench_linerate_new_frames_lost,0
+ul_cwm_eco3,bench_linerate_new_hub_cycles_per_header,3.79
+ul_cwm_eco3,bench_linerate_new_sections_admitted,192
+ul_cwm_eco3,bench_linerate_new_sections_dropped,1856
+ul_cwm_eco3,bench_linerate_new_sections_left,192
+ul_cwm_eco3,bench_linerate_new_sections_sent,2048
+ul_cwm_eco3,bench_linerate_new_sections_skipped,0
+ul_cwm_eco3,bench_mprb_per_s,446.27
+ul_cwm_eco3,bench_overflow_frames_counted,200
+ul_cwm_eco3,bench_resume_ports_frames_counted,160
+ul_cwm_eco3,bench_resume_ports_port0_frames_lost_after_reset,0
+ul_cwm_eco3,bench_resume_ports_port0_resume_rx_cycles,10
+ul_cwm_eco3,bench_resume_ports_port1_frames_lost_after_reset,0
+ul_cwm_eco3,bench_resume_ports_port1_resume_rx_cycles,10
+ul_cwm_eco3,bench_resume_ports_port2_frames_lost_after_reset,0
+ul_cwm_eco3,bench_resume_ports_port2_resume_rx_cycles,10
+ul_cwm_eco3,bench_resume_ports_port3_frames_lost_after_reset,0
+ul_cwm_eco3,bench_resume_ports_port3_resume_rx_cycles,10
+ul_cwm_eco3,bench_resume_time_core_frames_lost_after_reset,0
+ul_cwm_eco3,bench_resume_time_tod_frames_lost_after_reset,0
+ul_cwm_eco3,cell_area_um2,19084.9
+ul_cwm_eco3,core_area_um2,66148.9
+ul_cwm_eco3,die_area_um2,68409.4
+ul_cwm_eco3,excepted_endpoints,712
+ul_cwm_eco3,exceptions,40
+ul_cwm_eco3,frames_lost_after_resets,0
+ul_cwm_eco3,hold_slack_ns,0.000397
+ul_cwm_eco3,max_delays_ns,1.7
+ul_cwm_eco3,period_ns,0.709
+ul_cwm_eco3,power_mw,186.504
+ul_cwm_eco3,setup_slack_ns,-0.086395
+ul_cwm_eco3,synth_cells,114518
+ul_cwm_eco3,timed_endpoints,118482
+ul_cwm_eco3,wire_length_um,1.53075e+06
