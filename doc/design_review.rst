@@ -763,7 +763,8 @@ capture, two port copies and the core copy with the buffer sides.
    * - C10
      - low
      - Found by sign-off's crossings check on the 1.3 layout, after the
-       review. The mask of ports in reset is built as
+       review, on the first layout of 1.3 (run 22). The mask of ports in
+       reset was built as
        ``RECEIVERS'(~port_rst_n)``, and the cast widens the operand before
        the inversion, so the core's bit is 1 and the capture never waits for
        the core copy's ``hold``. Synthesis removed the core's hold
@@ -771,6 +772,12 @@ capture, two port copies and the core copy with the buffer sides.
        ``busy``, well inside the 16 ns of settling, so no jump is sampled
        while the core clock runs, but the handshake differs from the
        specification.
-     - Open in release 1.3: the mask must be ``{1'b0, ~port_rst_n}``. The
-       layout of 1.3 was made before it was found.
-     - sign-off ``crossings`` (fails on 1.3)
+     - Fixed in the second layout of 1.3 (run 23): the mask is
+       ``{{(RECEIVERS - PORTS){1'b0}}, ~port_rst_n}``, and an assertion in
+       the capture states that no receiver above the ports counts as in
+       reset.
+     - sign-off ``crossings``: failed on the first layout of 1.3 (run 22);
+       on the second (run 23) it failed only on its stale pending row, and
+       passed 12 of 12 with the row taken out; the bench, which
+       fails on the capture's assertion with the old cast planted back
+       (fault ``eco3_core_counted_in_port_reset``)
