@@ -399,7 +399,7 @@ Outline (die), core                     229.50 x 298.08 um, 225.18 x 293.76 um
 Setup and hold slack, all modes         +11.1 ps (functional, SS), +2.7 ps (FF)
 Workload power, at 0.7 V                185.3 mW
 Static drop                             2.65% VDD (18.5 mV), 2.35% VSS
-Throughput of the sustained workload    446.27 M PRB/s
+Line rate taken, ingress bytes / 28     446.27 M/s
 ======================================  ==============================================
 
 Clock trees, from the clock tree report of run 16 at SS and FF with

@@ -43,7 +43,9 @@ Port                          Dir     Clock         Meaning
 ``scan_out[9:0]``             out                   chain outputs
 ============================  ======  ============  ========================================
 
-The RU streams have no backpressure. A word is taken in every cycle in which
+The RU streams have no backpressure. Each frame must be at least 60 bytes
+long, and frames must come no faster than a 25GbE link carries them, with 24
+bytes of preamble, FCS and gap for each. A word is taken in every cycle in which
 ``rxN_valid`` is 1. ``rxN_sop``, ``rxN_eop``, ``rxN_mty`` and ``rxN_err`` are
 read only with ``rxN_valid``. The configuration and egress streams transfer a
 word when valid and ready are both 1 at a ``core_clk`` edge; valid must not
@@ -65,9 +67,10 @@ ticks since ``EPOCH_COUNT`` (half a wrap), so the time is
     time = (EPOCH_TIME + ((count - EPOCH_COUNT) mod 65,536)) mod 640,000,000
 
 Otherwise, or if the core's copy of the count is not valid at the load,
-``STATUS.epoch_error`` is set and the time stays invalid. The time
-is valid (``STATUS.time_valid``) from an accepted load until the next reset of
-the core or of the ToD domain, or until the core's copy of the count is seen
+``STATUS.epoch_error`` is set and the time is invalid. The time
+is valid (``STATUS.time_valid``) from an accepted load until a rejected load,
+the next reset of the core or of the ToD domain, or until the core's copy of
+the count is seen
 to jump (any step other than 0 or +1 between two ``core_clk`` cycles). After
 any of these you must load a new pair. While the time is invalid, every
 section header is dropped and counted, and every open context is released as
@@ -114,8 +117,9 @@ Offset     Bytes   Field
 +12        P - 8   sections
 =========  ======  ==========================================================
 
-A frame is malformed, and dropped whole without effect, if the EtherType,
-revision, message type, direction or payload version differ from the table,
+A frame is malformed, and dropped whole without effect, if byte +0 is not
+0x10, or the EtherType, message type, direction or payload version differ
+from the table,
 if slotId is 8 or more, symbolId 14 or more, if P - 8 is not a multiple of 4
 or below 4, or if the frame ends before byte +12. A frame is also dropped
 whole if the port's copy of the time is not valid at its first word.
@@ -138,7 +142,9 @@ floating point exponent (bits 7:4 are ignored), then 27 bytes that hold 24
 signed 9-bit mantissas I0, Q0, I1, Q1, ... I11, Q11, most significant bit
 first. A section with rb or symInc set, or with startPrbu + numPrbu above
 273, is skipped: its bytes are consumed and its PRBs counted as dropped
-(``PORTn_SECTIONS_SKIPPED``). A section whose header does not fit in what is
+(``PORTn_SECTIONS_SKIPPED``). Of a skipped section that runs past the P - 8
+bytes, only the PRBs that lie within them are counted. A section whose header
+does not fit in what is
 left of the P - 8 bytes ends the frame's sections, and so does a section
 whose PRBs run past them (the PRBs that do fit are used; a section of which
 no PRB fits is not requested). A frame carries at
@@ -188,11 +194,14 @@ A stream is the low seven bits of the eAxC ID. Each stream has a table entry
 (registers ``STREAM_LO``): whether it is enabled, its expected RU mask (bit N
 for port N), the number of PRBs S that each of its sections holds in total,
 and a cap on the slot chunks it may hold at once. A header of a disabled
-stream, or from a port outside the expected mask, is dropped.
+stream, or from a port outside the expected mask, is dropped. An open context
+keeps the expected mask and S that its stream had when it opened, and a later
+``STREAM_LO`` write does not change them.
 
 The deadline of a context is its nominal time plus ``DEADLINE_BASE`` plus the
 largest window offset (``PORT_OFFSETn``) of the expected ports, taken when the
-context opens. A header is classified by its frame's arrival time t:
+context opens. A header is classified by its frame's arrival time t. Drops
+are checked in the order of the table.
 
 ===============================================  ====================================
 Case                                             Outcome
@@ -274,7 +283,7 @@ Byte     Field
 7-8      sectionId in bits 15:4, RU mask of the contributing ports in bits 3:0
 9-10     first PRB (absolute)
 11-12    number of PRBs n
-13       expected RU mask in bits 3:0
+13       expected RU mask in bits 3:0 (correction: the ports that joined it)
 14-15    packet sequence number, counted over all packets of the block
 =======  =====================================================================
 
@@ -312,12 +321,14 @@ sees the effect of the ones before it (a STATUS read after
 ``CONTROL.epoch_load`` gives the load's outcome). Operation 11 does
 nothing. An address whose bits 1:0 are not 0 is outside the map. A word with
 ``cfg_sop`` inside an open packet ends that packet (counted in
-``CFG_ERRORS``) and starts a new one; a word without ``cfg_sop`` outside a
-packet is ignored. A packet whose first
+``CFG_ERRORS``), answers the reads that it held and starts a new one; a
+word without ``cfg_sop`` outside a packet is ignored. A packet whose first
 word has another type byte, or whose last word has ``cfg_mty`` other than 0,
-is ignored from that word on and counted (``CFG_ERRORS``). A packet with at
+is ignored from that word on and counted (``CFG_ERRORS``). A ``cfg_sop``
+before the end of a packet so ignored counts once more. A packet with at
 least one read produces a configuration response on the egress stream: the
-header beat with type 0x03 and the tag in byte 2 (other header bytes 0), then
+header beat with type 0x03, the tag in byte 2 and the packet sequence number
+in bytes 14-15 (other header bytes 0), then
 one 8-byte word per read, in command order, with the address in bits 47:32,
 the data in bits 31:0 and bits 63:48 zero, two words a beat. A read of an address that is not in
 the map returns 0. ``cfg_ready`` is 0 during the core reset and the sweep, and
@@ -339,6 +350,8 @@ Address   Name               Kind  Fields
                                    reads 0)
 0x0008    STATUS             RO    bit 0 time_valid, bit 1 ToD copy valid in the
                                    core, bit 2 sweep done, bit 3 epoch_error
+                                   (set by a rejected load, cleared by an
+                                   accepted one)
 0x000C    EPOCH_COUNT        RW    15:0
 0x0010    EPOCH_TIME         RW    29:0
 0x0014    NUMEROLOGY         RW    1:0 mu
@@ -386,7 +399,7 @@ Address    Name                      Counts
 0x0160+N4  PORTn_PRBS_COMBINED       PRBs handed to the combiner, duplicates included
 0x0170+N4  PORTn_PRBS_DROPPED        PRBs of dropped or skipped sections
 0x0180     HEADERS_ADMITTED          headers admitted
-0x0184     CONTEXTS_OPENED           contexts opened
+0x0184     CONTEXTS_OPENED           contexts opened, corrections not included
 0x0188     CORRECTIONS_OPENED        correction contexts opened
 0x018C     DROP_TIME                 see the classification table
 0x0190     DROP_STREAM
@@ -396,7 +409,8 @@ Address    Name                      Counts
 0x01A0     DROP_POOL
 0x01A4     DROP_CREDIT
 0x01A8     DUPLICATE                 PRBs dropped as a second add of one port
-0x01AC     EXPONENT_CLAMPED          PRBs with an exponent above 7
+0x01AC     EXPONENT_CLAMPED          PRBs handed to the combiner with an exponent
+                                     above 7, duplicates included
 0x01B0     SECTIONS_SENT             section packets
 0x01B4     CORRECTIONS_SENT          correction packets
 0x01B8     ERRORED_SENT              packets with the errored flag
@@ -422,7 +436,8 @@ back; it only blocks new reservations.
 Arrival statistics
 ------------------
 
-For every admitted or dropped header with a valid time, the lateness
+For every admitted or dropped header with a valid time (not a skipped
+section), the lateness
 L = t - nominal (16-bit, saturated) goes into bin
 min(max((L - base) >> shift, 0), 63) of its port's histogram, where base and
 shift are ``HIST_CTRL``'s. At the end of each epoch (every ``EPOCH_TICKS``
@@ -430,8 +445,14 @@ ticks of valid time, counted from the core reset and paused while the time
 is invalid) each port with at least one header in the epoch gets a
 new window offset: the upper edge of the first bin at which the running count
 from bin 0 reaches quantile / 256 of the port's total, that is
-base + (bin + 1) << shift, limited to ``OFFSET_LIMITS``. The histograms are
-then cleared. An increment that lands on a bin that the end-of-epoch scan has
+base + (bin + 1) << shift, limited to ``OFFSET_LIMITS``. The end-of-epoch
+scan takes the ports in turn. It clears each bin as it reads it and writes the
+port's offset after its 64 bins, 143 core cycles after it starts on the port.
+The four ports take 572 core cycles, or more when samples or ``HIST`` reads
+take the histogram memory first. For the last 130 of a port's 143 cycles a
+``HIST`` read can show cleared bins while ``PORT_OFFSETn`` still holds the old
+offset.
+An increment that lands on a bin that the end-of-epoch scan has
 already read counts for the next epoch. Two increments of one bin within a few
 cycles are both counted.
 

@@ -30,7 +30,8 @@ Results
 
 The README's table gives every target against run 10's figure. In short:
 SIGNOFF PASS in both modes at every corner, setup +17.3 ps at SS, hold
-+1.3 ps at FF, 446.27 M PRB/s sustained, 120,000 synthesized cells,
++1.3 ps at FF, line rate taken 446.27 M/s (ingress bytes / 28), 120,000
+synthesized cells,
 utilization 65.22% at the start of placement, IR 2.85% / 2.46%, 191.5 mW of
 workload power, every clock within 60 ps of skew and 380 ps of insertion,
 and every Gray bus within its bound and 150 ps of spread.

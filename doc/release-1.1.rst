@@ -42,7 +42,7 @@ Hold, func FF                 +1.3 ps                  +2.7 ps
 core_clk skew / insertion SS  44.1 / 330.5 ps          52.9 / 327.8 ps
 Static drop VDD / VSS         2.85% / 2.46%            2.65% / 2.35%
 Workload power, TT            191.5 mW                 185.3 mW
-Throughput                    446.27 M PRB/s           446.27 M PRB/s
+Line rate, bytes / 28         446.27 M/s               446.27 M/s
 Sign-off                      SIGNOFF PASS             SIGNOFF PASS
 ============================  =======================  =======================
 

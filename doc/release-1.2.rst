@@ -50,7 +50,7 @@ Hold cells                    665                      661
 Setup / hold, worst corner    +11.1 / +2.7 ps          +9.0 / +1.4 ps
 IR drop VDD / VSS             2.65% / 2.35%            2.66% / 2.36%
 Power (workload, TT)          185.3 mW                 186.4 mW
-Throughput                    446.27 M PRB/s           446.27 M PRB/s
+Line rate, bytes / 28         446.27 M/s               446.27 M/s
 Mutants (all / control)       86.7% / 85%              86.7% / 85%
 Sign-off                      SIGNOFF PASS             SIGNOFF PASS (release)
 Own checks                    11 of 11                 12 of 14

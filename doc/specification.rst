@@ -504,7 +504,15 @@ side holds:
    three cycles after the rise, which covers the 1.0 ns bound of each bit and
    a metastable sample, so it is the final pointer. The last sample is taken
    3.5 ns after the rise, so no jump is sampled. This holds for a core period
-   of up to 1.0 ns; the bench runs at longer periods have no port reset.
+   of up to 1.0 ns. The bench's flush and flush_long runs reset ports at a
+   core period of 1.5 ns, where the last sample comes 7.5 ns after the rise
+   and at most 14.5 ns after the write side's ``busy`` rose (1.0 ns of
+   crossing, four cycles to ``hold`` with a metastable sample, and five more).
+   The write side keeps its pointer steady past that sample, because after a
+   reset of at least one rx_clkN cycle it clears the pointer no earlier than
+   the sixth rx_clkN edge after ``busy`` rose (15.3 ns). Both runs use resets
+   of 40 ns and of one rx_clkN cycle. A shorter reset is covered only at a
+   core period of up to 1.0 ns.
 3. While a descriptor lies below that end, the reader reads it, counts one
    frame, and moves W div 2 + 2 words on. One descriptor takes three core
    cycles (the step, the read and the load), so that the RAM's data reaches
@@ -685,7 +693,8 @@ compares ``now`` with its deadline (open) or with its deadline plus the
 correction horizon (closed: then the context becomes free, once no port's
 frame status is outstanding). While the time is
 invalid every open context counts as expired and every closed context becomes
-free. The hub offers the ready context with the lowest index to the release
+free once no port's frame status is outstanding. The hub offers the ready
+context with the lowest index to the release
 engine, passing its key, range, masks, chunk valid bits and flags (errored if
 a bad status was committed or a status is still outstanding; incomplete if an
 expected port has fewer than S PRBs counted), and marks it releasing. A

@@ -119,7 +119,7 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched after placement"
 
 # Goals
-# The throughput goal (at least 446 M PRB/s) and the die area goal (at most
+# The line-rate goal (at least 446 M/s in 28-byte units) and the die area goal (at most
 # 68,410 um2) come with the included limits and hold here as for 1.0. The
 # write-back latency (at most 7 core cycles) is no figure of this command,
 # since its bench may not look inside the design: make eco-check-writeback
