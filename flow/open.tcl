@@ -47,6 +47,16 @@ if {[info exists stage_input_db]} {
 }
 read_sdc $::env(SDC_FILE)
 
+# Read the constraints that a release adds to both modes
+proc read_extra_constraints {} {
+  if {[info exists ::env(EXTRA_SDC)]} {
+    foreach file_name $::env(EXTRA_SDC) {
+      read_sdc $file_name
+    }
+  }
+}
+read_extra_constraints
+
 # Leave scan_en free in the layout
 # The func constraints hold scan_en at 0, which makes its buffer tree and the
 # scan outputs constant, so that no repair would see their slew or buffer them.

@@ -216,8 +216,10 @@ set eco_hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Global routing
-# Each routing layer keeps a quarter of its tracks back for detailed routing,
-# as the platform does.
+# Each routing layer keeps a tenth of its tracks back for detailed routing,
+# not the platform's quarter. With a quarter the global route overflowed on 968
+# gcell edges and its detours cost 170 ps of setup; with a tenth about 25 edges
+# overflow, and detailed routing clears them.
 set route_layer_adjustment 0.1
 
 # Detailed routing and fill

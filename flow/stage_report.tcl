@@ -113,6 +113,7 @@ proc write_summary {file pairs} {
 proc read_tree_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
+  read_extra_constraints
   free_scan_enable
 }
 

@@ -35,6 +35,11 @@ close $source_file
 close $copy_file
 set clock_tree_built 1
 read_sdc $sdc_copy
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file_name $::env(EXTRA_SDC) {
+    read_sdc $file_name
+  }
+}
 
 # Report the corner
 puts "Timing model at $corner"
