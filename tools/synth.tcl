@@ -34,8 +34,13 @@ if {[llength $kept_cells] > 0} {
 }
 puts "Kept by hand: [llength $kept_cells] cells"
 
-# Read constraints
+# Read constraints, then those that a release adds
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file_name $::env(EXTRA_SDC) {
+    read_sdc -read_dir $::env(SDC_DIR) $file_name
+  }
+}
 
 # Synthesize
 synthesize -stages $out_dir/stages
