@@ -232,8 +232,9 @@ check-xprop: $(NETLIST)
 check-scan:
 	scripts/check_scan.sh $(LAYOUT_DIR)/6_final.v
 
-check-slvt: $(NETLIST)
-	tclsh scripts/slvt_share.tcl $(NETLIST)
+# SLVT share of the final netlist, which has the clock trees and repairs
+check-slvt:
+	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/6_final.v
 
 # Saturation and clear of the event counters, proved by induction
 # No bench reaches the top of a 32-bit counter, so the rule is proved instead.
@@ -251,6 +252,19 @@ check-match:
 	sby -f -d $(BUILD)/match_formal tb/match_formal.sby > $(BUILD)/match_formal.log 2>&1 \
 	  || { tail -5 $(BUILD)/match_formal.log; exit 1; }
 	@grep 'DONE' $(BUILD)/match_formal.log
+
+# Proof of several tasks, with one miss line for each task that does not pass
+# The arguments are the prefix of the task folders, the SymbiYosys file and
+# the task names. A task with no verdict in the log is a miss too.
+run_task_proof = status=0; \
+	sby -f --prefix $(1) $(2) > $(1).log 2>&1 || status=1; \
+	grep 'DONE' $(1).log; \
+	for task in $(3); do \
+	  result=$$(sed -n "s/.*\[$$(basename $(1))_$$task\] DONE (\([A-Z]*\).*/\1/p" $(1).log | tail -n 1); \
+	  [ "$$result" = PASS ] || { echo "miss: task/$$task $${result:-no verdict}"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || tail -5 $(1).log; \
+	exit $$status
 
 # Context list of the port reader, proved by induction
 # The proof shows that nothing reads the entry at the tail before its lookup
@@ -387,11 +401,14 @@ own-checks:
 
 # Continuous integration
 # Every step runs even after a failure, and the closing line counts them. A
-# step whose name is a key of signoff/pending counts as open, not failed. The
+# step whose misses signoff/pending lists counts as open, not failed. The
 # steps and their lanes stand at the end of this file, after every release's
-# targets. Each step keeps its log in build/ci/.
-CI_JOBS  := 8
-CI_DIR   := $(BUILD)/ci
+# targets. Each step keeps its log in build/ci/. A failed step counts as open
+# only when each of its miss lines names an item that a row of signoff/pending
+# lists under the step's name (scripts/listed_misses.sh).
+CI_JOBS   := 8
+CI_DIR    := $(BUILD)/ci
+STEPS_DIR := $(BUILD)/steps
 
 .PHONY: ci run-steps
 ci:
@@ -414,7 +431,7 @@ $(CI_DIR)/%.status:
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then \
 	  status=passed; \
-	elif grep -q "^$*[[:space:]]" signoff/pending; then \
+	elif scripts/listed_misses.sh $* $(CI_DIR)/$*.log >> $(CI_DIR)/$*.log 2>&1; then \
 	  status=open; \
 	else \
 	  status=failed; tail -30 $(CI_DIR)/$*.log; \
@@ -430,13 +447,13 @@ $(if $(word 2,$(1)),$(eval $(CI_DIR)/$(word 2,$(1)).status: $(CI_DIR)/$(word 1,$
 endef
 
 run-steps:
-	@passed=0; failed=0; open=0; \
+	@mkdir -p $(STEPS_DIR); passed=0; failed=0; open=0; \
 	for step in $(STEPS); do \
-	  echo "ci: $$step started"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  echo "ci: $$step started, log in $(STEPS_DIR)/$$step.log"; \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(STEPS_DIR)/$$step.log; then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  elif grep -q "^$$step[[:space:]]" signoff/pending; then \
-	    open=$$((open + 1)); echo "ci: $$step OPEN, listed in signoff/pending"; \
+	  elif scripts/listed_misses.sh $$step $(STEPS_DIR)/$$step.log; then \
+	    open=$$((open + 1)); echo "ci: $$step OPEN, each miss listed in signoff/pending"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
 	  fi; \
@@ -584,7 +601,7 @@ eco-check-xprop:
 	scripts/check_xprop.sh --netlist $(ECO_NETLIST) --out $(BUILD)/xprop/eco_netlist
 
 eco-check-slvt:
-	tclsh scripts/slvt_share.tcl $(ECO_NETLIST)
+	tclsh scripts/slvt_share.tcl $(ECO_LAYOUT_DIR)/6_final.v
 
 eco-check-scan:
 	scripts/check_scan.sh $(ECO_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/eco_final
@@ -783,7 +800,7 @@ eco2-check-xprop:
 	scripts/check_xprop.sh --netlist $(ECO2_NETLIST) --out $(BUILD)/xprop/eco2_netlist
 
 eco2-check-slvt:
-	tclsh scripts/slvt_share.tcl $(ECO2_NETLIST)
+	tclsh scripts/slvt_share.tcl $(ECO2_LAYOUT_DIR)/6_final.v
 
 eco2-check-scan:
 	scripts/check_scan.sh $(ECO2_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/eco2_final
@@ -793,7 +810,7 @@ $(addprefix eco2-check-,$(ECO2_FORMAL)): eco2-check-%:
 	sed -e 's#^rtl/#$(abspath $(ECO2_RTL_DIR))/#' -e 's#^tb/#$(abspath $(ECO2_DIR))/tb/#' \
 	  $(ECO2_DIR)/tb/$*_formal.sby > $(ECO2_DIR)/formal/$*_formal.sby
 	sby -f -d $(ECO2_DIR)/formal/$* $(ECO2_DIR)/formal/$*_formal.sby > $(ECO2_DIR)/formal/$*.log 2>&1 \
-	  || { tail -5 $(ECO2_DIR)/formal/$*.log; exit 1; }
+	  || { tail -5 $(ECO2_DIR)/formal/$*.log; echo "miss: proof/$* no passing verdict"; exit 1; }
 	@grep 'DONE' $(ECO2_DIR)/formal/$*.log
 
 # The final netlist of 1.2 is proved against the synthesized netlist, which the
@@ -819,7 +836,8 @@ eco2-check-writeback:
 # out because it fails on the 1.2 RTL (listed in signoff/pending)
 eco2-check-flush-long: $(ECO2_DIR)/design.json
 	scripts/check_case.sh --design $(ECO2_DIR)/design.json --out $(BUILD)/case/flush_long \
-	  --plusargs "+test=flush_long +cases=$(ECO2_DIR)/tests/cases +period_ns=1.5"
+	  --plusargs "+test=flush_long +cases=$(ECO2_DIR)/tests/cases +period_ns=1.5" \
+	  || { echo "miss: bench/flush_long the case failed"; exit 1; }
 
 # Design file of 1.2 for sign-off
 # The RTL, bench and cases come from the patched copy, and every run is told
@@ -1013,7 +1031,7 @@ eco3-check-xprop:
 	scripts/check_xprop.sh --netlist $(ECO3_NETLIST) --out $(BUILD)/xprop/eco3_netlist
 
 eco3-check-slvt:
-	tclsh scripts/slvt_share.tcl $(ECO3_NETLIST)
+	tclsh scripts/slvt_share.tcl $(ECO3_LAYOUT_DIR)/6_final.v
 
 eco3-check-scan:
 	scripts/check_scan.sh $(ECO3_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/eco3_final
@@ -1028,14 +1046,13 @@ $(addprefix eco3-check-,$(ECO3_FORMAL)): eco3-check-%:
 
 # The context-list proof of 1.3 has three tasks (the list's shape, its copy
 # with the shape assumed, and the order checks), and passes only when all do.
+# Each task that does not pass is a miss of its own (task/NAME).
 eco3-check-list:
 	@mkdir -p $(ECO3_DIR)/formal
 	sed -e 's#^rtl/#$(abspath $(ECO3_RTL_DIR))/#' -e 's#^tb/#$(abspath $(ECO3_DIR))/tb/#' \
 	  $(ECO3_DIR)/tb/list_formal.sby > $(ECO3_DIR)/formal/list_formal.sby
 	rm -rf $(ECO3_DIR)/formal/list_*/
-	sby -f --prefix $(ECO3_DIR)/formal/list $(ECO3_DIR)/formal/list_formal.sby > $(ECO3_DIR)/formal/list.log 2>&1 \
-	  || { grep 'DONE' $(ECO3_DIR)/formal/list.log; tail -5 $(ECO3_DIR)/formal/list.log; exit 1; }
-	@grep 'DONE' $(ECO3_DIR)/formal/list.log
+	@$(call run_task_proof,$(ECO3_DIR)/formal/list,$(ECO3_DIR)/formal/list_formal.sby,shape copy rest)
 
 # Every assumption of the context-list proof, checked in every bench run
 eco3-check-list-env: $(ECO3_DIR)/design.json

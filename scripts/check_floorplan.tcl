@@ -7,6 +7,7 @@ proc result {name ok detail} {
   puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr failures
+    puts "miss: $name"
   }
 }
 proc stop {message} {

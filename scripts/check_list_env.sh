@@ -118,7 +118,7 @@ while read -r line; do
   timeout "$time_limit" "$binary" "${plusargs[@]}" > "$log" 2>&1 || status=$?
   echo "list-env:   ended with status $status after $(( $(date +%s) - started )) s"
   if [ "$status" -eq 124 ]; then
-    failures+=("run $index $name timed out after $time_limit s")
+    failures+=("timeout/$name run $index timed out after $time_limit s")
     continue
   fi
 
@@ -131,17 +131,25 @@ while read -r line; do
   ports=$(grep -cE '^list-env: port [0-9]+ checked [1-9][0-9]* cycles, [0-9]+ failures$' "$log")
   rules=$(grep -cE '^list-env: port [0-9]+ A([1-9]|1[01]) applied [0-9]+, failed [0-9]+$' "$log")
   if [ "$ports" -ne 4 ] || [ "$rules" -ne 44 ]; then
-    failures+=("run $index $name: the probe reported $ports of 4 ports and $rules of 44 assumption counts")
+    failures+=("probe/$name run $index: the probe reported $ports of 4 ports and $rules of 44 assumption counts")
     continue
   fi
-  if grep -qE '^list-env: (FAIL |port [0-9]+ checked .*, [1-9][0-9]* failures$)' "$log"; then
+
+  # Name each failed assumption of the run
+  failed_rules=$(awk '/^list-env: port [0-9]+ A[0-9]+ applied / { failed[$4] += $8 + 0 }
+                      END { for (name in failed) if (failed[name] > 0) print name, failed[name] }' "$log" | sort -V)
+  while read -r rule count; do
+    [ -n "$rule" ] && failures+=("$rule/$name run $index: failed $count times")
+  done <<< "$failed_rules"
+  if [ -z "$failed_rules" ] && grep -qE '^list-env: (FAIL |port [0-9]+ checked .*, [1-9][0-9]* failures$)' "$log"; then
     first=$(grep -m 1 '^list-env: FAIL ' "$log" | sed 's/^list-env: FAIL //')
-    failures+=("run $index $name: ${first:-the probe counted failures}")
-    continue
+    failures+=("probe/$name run $index: ${first:-the probe counted failures}")
   fi
+
+  # Judge the bench run itself
   last_bench=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
   if [ "$status" -ne 0 ] || [ "$last_bench" != "BENCH PASS" ]; then
-    failures+=("run $index $name: the bench ended with status $status and '${last_bench:-no verdict}'")
+    failures+=("bench/$name run $index: the bench ended with status $status and '${last_bench:-no verdict}'")
   fi
 done < "$runs"
 [ "$index" -gt 0 ] || fail "no run was made"
@@ -149,8 +157,8 @@ done < "$runs"
 # Judge the check
 if [ "${#failures[@]}" -gt 0 ]; then
   for failure in "${failures[@]}"; do
-    echo "list-env: failed $failure"
+    echo "miss: $failure"
   done
-  fail "${#failures[@]} of $index runs failed"
+  fail "${#failures[@]} misses in $index runs"
 fi
 echo "list-env: PASS"

@@ -244,19 +244,38 @@ foreach section $sections {
 }
 
 # Give the verdict
-# A negative slack is a miss of the mode, and the report then fails.
+# Every end with negative slack is a miss, and the report then fails. The
+# misses are counted by check, corner and cause, one line each, so that a
+# listed miss can be told from any other.
 puts $channel ""
-set misses 0
+set misses {}
 foreach section $sections {
   lassign $section check delay corner
+  set corner_name [expr {$corner eq "slow" ? "SS" : "FF"}]
   set slack [tcl::mathfunc::min {*}[dict get $worst "$check $corner"]]
-  puts $channel [format "worst %-5s at %s: %.1f ps" $check [expr {$corner eq "slow" ? "SS" : "FF"}] $slack]
-  if {$slack < 0} {
-    incr misses
+  puts $channel [format "worst %-5s at %s: %.1f ps" $check $corner_name $slack]
+  if {$slack >= 0} {
+    continue
+  }
+  set causes [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set cause [string map {" " _} [path_cause $path_end]]
+    dict lappend causes $cause [get_property $path_end slack]
+  }
+  if {[dict size $causes] == 0} {
+    dict set causes unsorted [list $slack]
+  }
+  dict for {cause slacks} $causes {
+    lappend misses [format "%s/%s/%s/%s %d ends, worst %.1f ps" $check $mode $corner_name $cause \
+                      [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
   }
 }
-if {$misses > 0} {
-  puts $channel "FAIL $misses of [llength $sections] checks of mode $mode have negative slack"
+foreach miss $misses {
+  puts $channel "miss: $miss"
+}
+if {[llength $misses] > 0} {
+  puts $channel "FAIL [llength $misses] kinds of ends with negative slack in mode $mode"
 } else {
   puts $channel "PASS no negative slack in mode $mode"
 }
@@ -266,4 +285,4 @@ close $channel
 set channel [open $report_file]
 puts [read -nonewline $channel]
 close $channel
-exit [expr {$misses > 0}]
+exit [expr {[llength $misses] > 0}]
