@@ -671,6 +671,13 @@ alone, before the release's layout. The reviewed cases were worked cycle by
 cycle, and some of them in a simulation of the reset synchronizers, the ToD
 capture, two port copies and the core copy with the buffer sides.
 
+Rows C11 to C17 are defects of release 1.3 that were found after its layout.
+Release 1.4 fixes all seven with one further RTL patch and is laid out anew.
+The fix of C13 changes the architecture, because it adds a crossing to each
+port (the toggle, its acknowledge and the held counts). That crossing is
+covered by the sign-off's crossings check and by the bench case
+``drop_counts``.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 8 30 30 20
@@ -781,3 +788,58 @@ capture, two port copies and the core copy with the buffer sides.
        passed 12 of 12 with the row taken out; the bench, which
        fails on the capture's assertion with the old cast planted back
        (fault ``eco3_core_counted_in_port_reset``)
+   * - C11
+     - medium
+     - A ``PORT_OFFSETn`` of -1,000 is compared and added as 64,536, so it
+       wins the choice of the largest offset and puts the deadline 64,036
+       ticks late, and a deadline below 0 is not brought into the frame
+       cycle.
+     - The offsets are compared and added as signed values, and the deadline
+       is reduced into the frame cycle from either side.
+     - ``offset_negative`` and ``offset_wrap`` (both fail on 1.3)
+   * - C12
+     - medium
+     - A correction context released at its horizon with a port's frame
+       status outstanding is freed. A few openings later its entry holds a
+       new context of the same two-bit generation, which takes the late
+       commit and counts that port in.
+     - A correction context released with a status outstanding stays closed,
+       is never hit, and is freed by its last commit (the rule of B4).
+     - ``correction_hold`` (fails on 1.3)
+   * - C13
+     - medium
+     - Frames dropped whole reach ``PORTn_MALFORMED``, ``PORTn_NO_TIME`` and
+       ``PORTn_DROPPED`` only with the port's next taken frame, and at most
+       255 of them per frame.
+     - The parser hands its drop counts to the port reader in a toggle
+       handshake of their own, and the frame status carries no count.
+     - ``drop_counts`` (fails on 1.3)
+   * - C14
+     - medium
+     - A one-PRB frame of 58 bytes padded to 60 has a bad status, so it
+       counts in ``PORTn_FRAMES_BAD`` and its section leaves errored.
+     - Bytes past the payload make the status bad only in a frame longer
+       than 60 bytes.
+     - ``padded_frame`` (fails on 1.3)
+   * - C15
+     - low
+     - ``cfg_ready`` and ``odu_valid`` are still 1 at the first core edge of
+       a core reset, so a word counts as transferred that the core loses.
+     - A reset synchronizer of their own gates both outputs.
+     - ``reset_ready`` (fails on 1.3), and a check of both outputs at every
+       core edge of a core reset in every case
+   * - C16
+     - low
+     - The first unit of the partial last PRB of a section cut by the
+       payload's end is read as a section header and counted in
+       ``PORTn_SECTIONS_SKIPPED``.
+     - A cut section goes on to the frame's trail after its whole PRBs.
+     - ``cut_prb`` (fails on 1.3)
+   * - C17
+     - low
+     - The write-back assertions of the combiner fire after a core reset
+       shorter than their window, and the read side's pointer-step assertion
+       fires at the end of every buffer hold in the four-state simulator.
+     - Each assertion looks back only over edges out of reset or hold.
+     - ``reset_glitch`` (fails on 1.3), and every bench run in the
+       four-state simulator for the pointer-step assertion

@@ -143,7 +143,10 @@ every port, scan shift                        5.0 ns clocks  2.0 ns       2.0 ns
 ============================================  =============  ===========  ============
 
 Every minimum delay is 0. ``odu_ready`` reaches only the egress skid
-buffer, so no combinational path runs from an input to an output.
+buffer. The one path from an input to an output runs from ``core_rst_n``
+through the asynchronous clear of a reset synchronizer and one gate to
+``cfg_ready`` and ``odu_valid``. It is bounded at 1.0 ns, the 355 ps output
+budget included, and the Liberty models carry it as an arc.
 
 Resets
 ------
@@ -173,12 +176,12 @@ inputs at the top.
 ==============  ========================================  ==============================================
 Reset           Meanwhile, at the ports                   After the release
 ==============  ========================================  ==============================================
-``core_rst_n``  ``cfg_ready`` and ``odu_valid`` are 0.    The core sweeps its memories for about 256
-                Every port empties its buffer and         cycles, then ``cfg_ready`` rises. A frame that
-                ignores the words on ``rxN_*``. All       starts 320 or more core cycles after
-                contexts, counters and registers are      ``core_rst_n`` rises is taken, and one that
-                lost.                                     starts within 256 is not. You must load a new
-                                                          epoch pair, and the packet sequence number
+``core_rst_n``  ``cfg_ready`` and ``odu_valid`` are 0     The core sweeps its memories for about 256
+                at every ``core_clk`` edge 1.0 ns or      cycles, then ``cfg_ready`` rises. A frame that
+                more after the fall. Every port empties   starts 320 or more core cycles after
+                its buffer and ignores the words on       ``core_rst_n`` rises is taken, and one that
+                ``rxN_*``. All contexts, counters and     starts within 256 is not. You must load a new
+                registers are lost.                       epoch pair, and the packet sequence number
                                                           starts again at 0.
 ``rx_rst_nN``   Port N ignores its words. Its frame in    Port N takes the next start of frame, at most
                 progress is dropped and counted, and the  16 ``rx_clkN`` cycles after ``rx_rst_nN``
@@ -205,10 +208,11 @@ Crossings
 ---------
 
 Every crossing is inside the block, behind a two-flop synchronizer in the
-receiving domain. Static timing cannot see that a Gray bus changes one bit a
-step, so each crossing carries a delay bound without clock latency and a
-false path for hold, each with a written reason in the block's functional
-constraints. The pointers follow the Gray-pointer dual-clock FIFO in
+receiving domain, except the drop counts of each port. These are held in
+port registers and taken when their synchronized toggle changes. Static
+timing cannot see that a Gray bus changes one bit a step, so each crossing
+carries a delay bound without clock latency and a false path for hold, each
+with a written reason in the block's functional constraints. The pointers follow the Gray-pointer dual-clock FIFO in
 "SAPHO/myFIFO.v: three defects, fixed 2026-10-09", part "SAPHO/myDCFIFO.v:
 the same FIFO between two clock domains (2026-10-09)", section "How it
 works". Their bound follows its section "Timing constraints the board will
@@ -218,7 +222,9 @@ change once and then hold, as in "toma and cade: two SAPHOs passing a
 value", section "8.1 Why the protocol already fits", so a late bit arrives
 late but is never lost. That document leaves a reset of one side alone open
 (section "8.3 How a link is declared asynchronous"). The block closes it with
-the ``busy`` and ``hold`` handshake described above.
+the ``busy`` and ``hold`` handshake described above. The drop counts follow
+section 8.2 of the same document. Each value is held in a register loaded at
+the edge that flips the toggle until the acknowledge returns.
 
 ========================================  ===========  =======================  ======  ======
 Crossing                                  From         To                       Bits    Bound
@@ -232,7 +238,10 @@ ToD ``busy`` level                        ``tod_clk``  core and the four ports  
 ToD ``hold`` level of the core            core         ``tod_clk``              1       700 ps
 ToD ``hold`` levels of the ports          ``rx_clkN``  ``tod_clk``              4       1.0 ns
 Port reset levels (release 1.3)           ``rx_clkN``  ``tod_clk``              4       1.0 ns
-Reset pins                                pin          own synchronizer         6       1.0 ns
+Drop-count toggle, x4                     ``rx_clkN``  core                     1       1.0 ns
+Drop-count acknowledge, x4                core         ``rx_clkN``              1       700 ps
+Drop counts, held, x4                     ``rx_clkN``  core                     12      1.0 ns
+Reset pins, ``core_rst_n`` into two       pin          own synchronizers        6       1.0 ns
 Elastic buffer words                      ``rx_clkN``  core, inside the SRAM    64      none
 ========================================  ===========  =======================  ======  ======
 

@@ -123,7 +123,11 @@ from the table,
 if slotId is 8 or more, symbolId 14 or more, if P - 8 is not a multiple of 4
 or below 4, or if the frame ends before byte +12. A frame is also dropped
 whole if the port's copy of the time is not valid at its first word.
-Dropped frames are counted (``PORTn_MALFORMED``, ``PORTn_NO_TIME``).
+Dropped frames are counted (``PORTn_MALFORMED``, ``PORTn_NO_TIME``). A frame
+that is both malformed and without a valid time counts as malformed. Each
+frame dropped whole is in its counter within 25 ns of the ``rx_clkN`` edge
+that samples the frame's fourth word, or its last word if it is shorter,
+whether or not another frame follows.
 
 Each section is a 4-byte header followed by its PRBs:
 
@@ -147,8 +151,9 @@ bytes, only the PRBs that lie within them are counted. A section whose header
 does not fit in what is
 left of the P - 8 bytes ends the frame's sections, and so does a section
 whose PRBs run past them (the PRBs that do fit are used; a section of which
-no PRB fits is not requested). A frame carries at
-most 32 sections; further sections are skipped.
+no PRB fits is not requested). The bytes of such a section's partial last
+PRB are ignored and never read as a section header. A frame carries at most
+32 sections; further sections are skipped.
 
 A frame shorter than its payload size says, or one in which the buffer ran
 full, is completed up to its payload size with the fill unit 0x000C_0000, and
@@ -164,10 +169,13 @@ PRBs received. A section header of 0x000C_0000 sent by an RU ends the
 sections in the same way and is not counted as skipped. A frame that starts
 while the fill is still being written is dropped whole and counted in
 ``PORTn_DROPPED``. A frame whose descriptor finds the port's buffer full is
-dropped whole and counted in ``PORTn_DROPPED`` too. Bytes past the payload size are ignored and make the status bad. A
-frame with ``rxN_err`` on its last word has a bad status. The PRBs of a frame
-with a bad status are combined all the same, because most of them are added
-before its end is seen; every section that the frame touched is released
+dropped whole and counted in ``PORTn_DROPPED`` too. Either kind of frame is
+counted there only if it is neither malformed nor without a valid time.
+Bytes past the payload size are ignored. In a frame of at most 60 bytes,
+tagged or not, they are taken as pad and the status stays good. In a longer
+frame they make the status bad. A frame with ``rxN_err`` on its last word has
+a bad status. The PRBs of a frame with a bad status are combined all the
+same, because most of them are added before its end is seen; every section that the frame touched is released
 with the errored flag (see below). A duplicate PRB (below) still counts
 toward its RU's PRB total.
 
@@ -199,9 +207,9 @@ keeps the expected mask and S that its stream had when it opened, and a later
 ``STREAM_LO`` write does not change them.
 
 The deadline of a context is its nominal time plus ``DEADLINE_BASE`` plus the
-largest window offset (``PORT_OFFSETn``) of the expected ports, taken when the
-context opens. A header is classified by its frame's arrival time t. Drops
-are checked in the order of the table.
+largest of the signed window offsets (``PORT_OFFSETn``) of the expected ports,
+modulo 640,000,000, taken when the context opens. A header is classified by
+its frame's arrival time t. Drops are checked in the order of the table.
 
 ===============================================  ====================================
 Case                                             Outcome
@@ -253,14 +261,18 @@ frame status was still outstanding stays closed, and is neither taken nor
 freed, until that port's commit is in, so that a late commit never reaches a
 later context of the same entry. A late header whose closed
 context was taken so is classified as if no context had the key. A correction
-context is free at once after its release.
+context becomes free once it has been released and no port's frame status is
+outstanding for it. While it waits for a commit it stays closed, but it is
+never taken and never hit, so a header of its key is classified as if that
+correction context were free.
 
 Contexts are released one at a time, the ready context with the lowest entry
 first, so the order of the packets of contexts that are ready together is
-free. A released context becomes closed (or free, for a correction context)
-only when its release has been issued, which with ``odu_ready`` high takes
-about 20 core cycles plus 1.75 cycles a PRB for it and for each context
-released ahead of it (18 cycles for a one-PRB context, 34 for a 16-PRB one).
+free. A released context becomes closed (or free, for a correction context
+with no frame status outstanding) only when its release has been issued,
+which with ``odu_ready`` high takes about 20 core cycles plus 1.75 cycles a
+PRB for it and for each context released ahead of it (18 cycles for a
+one-PRB context, 34 for a 16-PRB one).
 Until then its entry is neither free nor closed, so a header that needs a new
 context while every entry is open or being released may be admitted or
 dropped (``DROP_TABLE``). Verification must keep new contexts out of that
@@ -331,8 +343,8 @@ header beat with type 0x03, the tag in byte 2 and the packet sequence number
 in bytes 14-15 (other header bytes 0), then
 one 8-byte word per read, in command order, with the address in bits 47:32,
 the data in bits 31:0 and bits 63:48 zero, two words a beat. A read of an address that is not in
-the map returns 0. ``cfg_ready`` is 0 during the core reset and the sweep, and
-while the egress cannot take more responses.
+the map returns 0. ``cfg_ready`` is 0 during the core reset (see Resets) and
+the sweep, and while the egress cannot take more responses.
 
 Registers
 ---------
@@ -475,11 +487,16 @@ Reset              Effect
                    and not counted. With n frames in the buffer behind the
                    one being read the end can come 3n core cycles later.
                    The port's copy of the time stays valid through the
-                   reset. See the table below for the counts.
+                   reset. Frames dropped whole before the reset still reach
+                   their counters. See the table below for the counts.
 ``core_rst_n``     All contexts, sums, counters, registers and statistics are
-                   lost. Every port empties its buffer and drops incoming frames,
-                   ``cfg_ready`` and ``odu_valid`` are 0. After the release the
-                   core sweeps its memories, then takes frames and
+                   lost, and so are the counts of frames dropped whole that
+                   are still on their way to the counters. Every port empties
+                   its buffer and drops incoming frames. ``cfg_ready`` and
+                   ``odu_valid`` are 0 at every ``core_clk`` edge that comes
+                   1.0 ns or more after ``core_rst_n`` falls, and an edge
+                   closer to the fall may see either value. After the release
+                   the core sweeps its memories, then takes frames and
                    configuration packets, and ``cfg_ready`` rises. A frame
                    that starts 320 or more core cycles after ``core_rst_n``
                    rises is taken; one that starts within 256 is not.
@@ -532,16 +549,18 @@ least two edges before it has therefore been taken.
 =============================================  ================================
 Frame at the port reset                        Counted in
 =============================================  ================================
-started, not yet taken by the port             ``PORTn_DROPPED``, at the next
-                                               frame status of the port
+started, not yet taken by the port             ``PORTn_DROPPED``, within 25 ns
+                                               of the first ``rx_clkN`` edge
+                                               at which ``rx_rst_nN`` is low
 taken, its frame status not yet read by the    ``PORTn_RESET_FLUSHED``, at once
 block (the frame being read, and every frame
 waiting behind it, complete or not)
 status read before the reset                   ``PORTn_FRAMES_GOOD`` or
                                                ``PORTn_FRAMES_BAD``
-dropped whole before the reset, whose count    not counted
-had not yet reached a frame status that the
-block read
+dropped whole before the reset                 ``PORTn_MALFORMED``,
+                                               ``PORTn_NO_TIME`` or
+                                               ``PORTn_DROPPED``, as without
+                                               the reset
 =============================================  ================================
 
 Only the frame being read has added PRBs to contexts, and only its contexts

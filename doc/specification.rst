@@ -135,13 +135,19 @@ domain's clock. Apart from those synchronizers every flop resets
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. Each
 clock must therefore run while its reset is asserted. Every clock gate's
 enable is ORed with its domain's reset, so gated flops see their reset.
+``cfg_ready`` and ``odu_valid`` are also gated with the output of a reset
+synchronizer of their own (``u_core_out_rst_sync``), so that both fall when
+``core_rst_n`` falls and not at the next edge. That synchronizer drives
+nothing else, to keep the core's reset tree off the path to the pins.
 
 A reset of one domain never reaches the flops of another domain
 asynchronously. Where two domains share state (the two sides of an elastic
 buffer, and the ToD count with its five copies) they exchange levels through
 two-flop synchronizers, and a side that resets keeps its Gray pointer or count
 steady until the other side has acknowledged that it holds its synchronizer in
-reset.
+reset. Each port's drop counts cross to the core in a toggle handshake of
+their own, whose two ends a core reset clears through the buffer's handshake
+and a port reset leaves alone (see Drop counts).
 
 Elastic buffer reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,8 +291,9 @@ Nominal time and deadline
 interface's formula in three pipeline stages (the constant multiplies are
 shift-and-add trees: frame * 2,500,000, subframe * 250,000, slot * 250,000 >>
 mu and symbol * 17,857 >> mu), reduced modulo 640,000,000. The deadline adds
-``DEADLINE_BASE`` and the largest window offset of the stream's expected
-ports.
+``DEADLINE_BASE`` and the largest of the signed window offsets of the
+stream's expected ports. Because the offsets are signed, the deadline is
+reduced into the frame cycle from either side (see Unit details, Hub).
 
 Elastic buffer byte stream
 --------------------------
@@ -319,11 +326,10 @@ stream that starts on a word boundary:
    =======  ======================================================
    31       good (none of bits 30:28 set)
    30       error on the last word (``rxN_err``)
-   29       length: the frame was shorter or longer than P
+   29       length: the frame was shorter than P, or longer than P
+            and than 60 bytes
    28       overflow: the buffer ran full and bytes were replaced
-   23:16    frames lost to a full buffer since the last status
-   15:8     malformed frames dropped since the last status
-   7:0      frames dropped for lack of time since the last status
+   27:0     zero
    =======  ======================================================
 
 4. Zero bytes up to the next word boundary.
@@ -338,11 +344,11 @@ The parser removes the header bytes with a fixed byte rotation chosen per
 frame (2 or 6 bytes, with or without VLAN). If the buffer is full when a word
 is due, the parser stops writing the frame's bytes, sets the overflow bit,
 and after the frame's end writes fill words until 4W bytes are complete, then
-the status. Frames that start while it pads are dropped whole and counted in
-the next status. The drop counts stop at 255.
+the status. Frames that start while it pads are dropped whole and counted as
+lost (see Drop counts).
 
 If the buffer is full when a frame's descriptor is due, the parser writes
-nothing of the frame and counts it in the lost field of the next status. A
+nothing of the frame and counts it as lost. A
 frame is therefore either in the buffer from its descriptor on, or not at
 all, and the parser never writes W = 0, because a payload below 12 bytes is
 malformed. The reader reads a descriptor only in the word after a status, or
@@ -377,6 +383,49 @@ PRBs that can fit in a long frame.
 A header of 0x000C_0000 sent by an RU is taken as fill in the same way. It
 would have been skipped, and it now ends the frame's sections without being
 counted.
+
+Drop counts
+~~~~~~~~~~~
+
+The parser counts the frames that it drops whole in three 4-bit fields
+(lost, malformed and without time) and hands them to the port reader with a
+two-phase handshake, as in "toma and cade: two SAPHOs passing a value",
+sections 8.1 and 8.2. When the link is idle (``drop_toggle`` equals the
+synchronized ``drop_ack``) and a field is not 0, the parser loads the fields
+into ``drop_counts`` and flips ``drop_toggle`` at the same edge. When the
+reader's synchronized toggle differs from ``drop_ack``, its next edge loads
+the held fields into ``events`` and copies the toggle into ``drop_ack``.
+Drops seen while a transfer is on its way are added into ``drop_pile`` and go
+with the next transfer. The fields are held from the toggle until the acknowledge
+returns, so they have settled when the reader takes them, two core edges
+after the first synchronizer stage has sampled the toggle.
+
+A transfer and its acknowledge take at most 14.8 ns: 1.0 ns of crossing and
+four core cycles until ``drop_ack`` flips, 0.7 ns back, and four ``rx_clkN``
+edges until the next load. A field gains at most one drop in an rx cycle, so
+it never holds more than 6. The fields saturate at 15 only so that no value
+can wrap.
+
+A loaded count reaches its counter 1.0 ns and six core cycles (5.3 ns) later:
+two synchronizer stages with one cycle more for a metastable sample,
+``events``, the configuration's input register and the counter. In the worst
+case a drop comes one rx cycle after a transfer has left and waits 12.2 ns
+for the link, so it is counted within 17.5 ns of the parser's decision. The
+decision comes at most two rx edges after the edge that samples the frame's
+fourth word (a descriptor that finds the buffer full is the later case), so
+the interface's bound of 25 ns keeps 2.4 ns in hand.
+
+A port reset leaves both ends of the link alone. A transfer in flight
+completes, the pile is sent while the port is in reset, and the frame that
+the reset cuts before its descriptor joins the pile in the first cycle of the
+parser's hold. A core reset clears both ends. The reader's end
+(``u_drop_toggle_sync`` and ``drop_ack``) is cleared during the core reset
+and while the read side is ``busy``. The parser's end (``drop_toggle``,
+``drop_counts``, ``drop_pile`` and ``u_drop_ack_sync``) is cleared while the
+port sees the core busy (``core_held``), from the edge at which the write
+side's ``hold`` rises. The read side leaves ``busy`` only after it has seen
+that ``hold``, so no count from before a core reset reaches the restarted
+counters.
 
 Port reader
 -----------
@@ -523,10 +572,10 @@ The read side stays in ``hold`` until the walk ends, and the write side waits
 for it (see Elastic buffer reset handshake), so no word that the walk reads
 is overwritten. The walk ends within 7 + 3n core cycles for n frames behind
 the reader's, at most about 100 cycles for 32 frames of two words. Only when
-that is longer than the handshake itself does it delay the port's resume. A frame that the port had begun to take but whose descriptor was not
-yet written is counted in ``PORTn_DROPPED`` through the lost field of the
-first status after the reset. Frames dropped whole before the reset, whose
-counts wait in the parser or in a status that the reset removes, are not
+that is longer than the handshake itself does it delay the port's resume. A
+frame that the port had begun to take but whose descriptor was not yet
+written is counted as lost (see Drop counts). A port reset does not touch
+the drop counts in flight, so every frame dropped whole before it is
 counted.
 
 Release 1.0 read the buffer as a stream and parked a PRB read ahead of its
@@ -704,7 +753,10 @@ offered nor changed by the expiry scan until that header is decided.
 When the release engine reports the context done, the hub has already taken
 back each chunk that the engine returned (one a cycle), subtracts the
 context's chunk count from its stream's chunks in use, and makes the context
-closed (its deadline unchanged) or, for a correction context, free.
+closed (its deadline unchanged) or, for a correction context with no frame
+status outstanding, free. A correction context that still waits for a
+commit stays closed and becomes free in the same entry write that applies
+its last commit. It is never hit.
 
 Header rate
 ~~~~~~~~~~~
@@ -1237,7 +1289,9 @@ Signals                            Rule
                                    on ``hr_rvalid``.
 ``lat_*``                          One lateness sample a pulse, at most one a cycle.
 ``off_wr_*``, ``epoch_load``       Pulses from the configuration.
-``events``                         Each 1-bit field adds 1 to its counter, each 8-bit field
+``drop_toggle``, ``drop_counts``,  Two-phase handshake from the parser to the reader across
+``drop_ack``                       ``rx_clkN`` and ``core_clk``, see Drop counts.
+``events``                         Each 1-bit field adds 1 to its counter, each 4-bit field
                                    adds its value, in the cycle it is set.
 =================================  =========================================================
 
@@ -1274,11 +1328,13 @@ Parser and reader
   counts the fragment as malformed; later, inside a taken frame, it is data.
 - Words after a hold ends are ignored until the next start of frame. A
   frame whose first word the parser took before its own reset set ``hold``,
-  and whose descriptor was not written, is counted as lost in the next
-  status. A frame cut by a core reset is not counted, since the core's
-  counters restart.
+  and whose descriptor was not written, is counted as lost through the
+  drop-count link. A frame cut by a core reset is not counted, since the
+  core's counters restart.
 - A section whose PRBs run past W is requested with the PRBs that fit. A
-  section header that does not fit ends the frame's sections. The range check
+  section header that does not fit ends the frame's sections, and so does a
+  section whose PRBs run past W. The units of its partial last PRB are passed
+  to the status unread and are never taken for a header. The range check
   against 273 uses the declared count.
 - The reader's context list merges entries of one context and generation,
   counts PRBs handed to the combiner (up to 511), and sends its commits in the
@@ -1293,7 +1349,14 @@ Hub
   copy of the count forwards, so the count given must lie in the past. A load
   fails if the copy is not valid or jumps during the load, and an
   ``EPOCH_TIME`` of 640,000,000 or more is reduced once.
-- ``DEADLINE_BASE`` and the window offsets are added as unsigned values.
+- ``DEADLINE_BASE`` is added as an unsigned value and the window offsets as
+  signed values, and the largest offset is chosen by a signed compare. Stage
+  4 of ``time_calc`` forms three sums beside each other: the deadline, the
+  deadline one frame cycle (640,000,000 ticks) down and the deadline one
+  frame cycle up. Stage 5 only selects one of them by their sign bits, so a
+  deadline below 0 or past the frame cycle is brought into it with no carry
+  chain in that stage. The distance of a header from its deadline uses
+  the same signed sum.
 - A closed hit is a normal context that is releasing or closed. It opens a
   correction context with the stored deadline and no lateness check. A header
   that meets an open correction context joins it and adds its port to the
