@@ -28,7 +28,12 @@ endif
 NETLIST  := $(SYNTH_DIR)/ul_cwm.v
 
 export FLOW_SETTINGS := flow/settings.tcl
-export SYNTH_DIR LAYOUT_DIR SDC_FILE SDC_DIR NETLIST
+# Constraints that a release adds to both modes, read after SDC_FILE, and the
+# floorplan whose pins a release laid out anew keeps
+EXTRA_SDC       :=
+FROZEN_PINS_DEF :=
+
+export SYNTH_DIR LAYOUT_DIR SDC_FILE SDC_DIR NETLIST EXTRA_SDC FROZEN_PINS_DEF
 export RTL_FILES := $(RTL_FILES)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/units.tcl flow/pins.tcl \
@@ -71,7 +76,7 @@ $(SYNTH_DIR)/clocks.sdc: flow/clock_sdc.tcl
 	tclsh $< $@
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl flow/open.tcl flow/cell_budget.tcl flow/units.tcl \
-                         $(SDC_FILE) FORCE
+                         $(SDC_FILE) $(EXTRA_SDC) FORCE
 	$(update_stamp)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -82,7 +87,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # Floorplan, pins, taps, power grid and scan swap
-$(LAYOUT_DIR)/1_floorplan.sha: $(NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS) FORCE
+$(LAYOUT_DIR)/1_floorplan.sha: $(NETLIST) $(SDC_FILE) $(EXTRA_SDC) $(FROZEN_PINS_DEF) $(FLOORPLAN_SCRIPTS) FORCE
 	$(update_stamp)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
@@ -1094,74 +1099,220 @@ signoff-eco3: $(ECO3_LAYOUT_DIR)/6_final.gds $(ECO3_DIR)/design.json
 	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
 	exit $$status
 
+# Release 1.4: the port repairs, on a new layout
+# The four patches apply in turn to a copy of the sources, and the copy goes
+# through the whole flow from synthesis to GDS, by the stages above, with the
+# constraints that 1.3 and 1.4 add to both modes and the pins of the frozen
+# floorplan of 1.0. The ECO scripts of 1.1 to 1.3 above are not part of this
+# release's build.
+R14_DIR        := $(BUILD)/r14
+R14_RTL_DIR    := $(R14_DIR)/rtl
+R14_SYNTH_DIR  := $(R14_DIR)/synth
+R14_LAYOUT_DIR := $(R14_DIR)/layout
+R14_PATCHES    := $(ECO3_PATCHES) eco/port_fixes.patch
+R14_NETLIST    := $(R14_SYNTH_DIR)/ul_cwm.v
+R14_SDC        := constraints/tod_port_resets.sdc constraints/port_fixes.sdc
+
+# The patches may add files, so the list is taken from the copy when a recipe runs.
+r14_rtl_files = $$({ ls $(R14_RTL_DIR)/ul_cwm_pkg.sv; ls $(R14_RTL_DIR)/*.sv | grep -v '/ul_cwm_pkg\.sv$$' | sort; \
+                  ls $(R14_RTL_DIR)/cells/*.sv | sort; } | tr '\n' ' ')
+R14_FLOW = SYNTH_DIR=$(R14_SYNTH_DIR) LAYOUT_DIR=$(R14_LAYOUT_DIR) NETLIST=$(R14_NETLIST) \
+           RTL_FILES="$(r14_rtl_files)" EXTRA_SDC="$(R14_SDC)" FROZEN_PINS_DEF=$(LAYOUT_DIR)/1_floorplan.def
+
+.PHONY: r14-rtl r14-synth r14-place r14-layout r14
+r14-rtl: $(R14_DIR)/rtl.sha $(LAYOUT_DIR)/1_floorplan.odb
+
+# Patched copy of the RTL, testbench, model and design file
+$(R14_DIR)/rtl.sha: $(ECO2_SOURCES) $(R14_PATCHES) FORCE
+	$(update_stamp)
+	@if [ ! -d $(R14_RTL_DIR) ] || [ $@ -nt $(R14_RTL_DIR) ]; then \
+	  rm -rf $(addprefix $(R14_DIR)/,$(ECO2_COPIED) tests design_source.json) && mkdir -p $(R14_DIR)/tests && \
+	  for folder in $(ECO2_COPIED); do cp -r $$folder $(R14_DIR)/$$folder || exit 1; done && \
+	  for patch in $(R14_PATCHES); do \
+	    echo "Release 1.4: applying $$patch"; \
+	    patch -s -p1 -d $(R14_DIR) < $$patch || exit 1; \
+	  done && \
+	  mv $(R14_DIR)/design.json $(R14_DIR)/design_source.json && \
+	  echo "Release 1.4: generating the bench cases, log in $(R14_DIR)/gen_cases.log" && \
+	  python3 $(R14_DIR)/model/gen_cases.py --out $(R14_DIR)/tests/cases > $(R14_DIR)/gen_cases.log 2>&1 || exit 1; \
+	  touch $(R14_RTL_DIR); \
+	fi
+
+# Synthesis and layout by the flow's own stages
+r14-synth: r14-rtl
+	@$(MAKE) --no-print-directory synth $(R14_FLOW)
+
+r14-place: r14-rtl
+	@$(MAKE) --no-print-directory place $(R14_FLOW)
+
+r14-layout: r14-rtl
+	@$(MAKE) --no-print-directory route $(R14_FLOW)
+
+r14: r14-rtl
+	@$(MAKE) --no-print-directory gds $(R14_FLOW)
+
+# Hand-off views of the 1.4 database
+R14_COMMITTED_VIEWS := views/r14
+
+.PHONY: r14-views update-r14-views
+r14-views:
+	@$(MAKE) --no-print-directory views LAYOUT_DIR=$(R14_LAYOUT_DIR) NETLIST=$(R14_NETLIST) \
+	  VIEWS_EXTRA_SDC="$(R14_SDC)" EXTRA_SDC="$(R14_SDC)"
+
+update-r14-views: r14-views
+	@mkdir -p $(R14_COMMITTED_VIEWS)
+	cp $(addprefix $(R14_LAYOUT_DIR)/views/,$(COMMITTED_VIEWS)) $(R14_COMMITTED_VIEWS)/
+
+# Design file of 1.4 for sign-off
+$(R14_DIR)/design.json: $(R14_DIR)/rtl.sha Makefile
+	python3 -c 'import json; \
+	  design = json.load(open("$(R14_DIR)/design_source.json")); \
+	  moved = lambda name: "$(R14_DIR)/" + name if name.split("/")[0] in ("rtl", "tb", "model") or name.startswith("tests/cases") else name; \
+	  design["files"] = [moved(name) for name in design["files"]]; \
+	  bench = design["bench"]; \
+	  bench["files"] = [moved(name) for name in bench["files"]]; \
+	  bench["data"] = [moved(name) for name in bench["data"]]; \
+	  bench["plusargs"] = [entry.replace("+period_ns=1.418", "+period_ns=$(ECO_BUFFER_FILL_PERIOD)") \
+	                       + " +cases=$(R14_DIR)/tests/cases" for entry in bench["plusargs"]]; \
+	  design["model"] = moved(design["model"]); \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+# Own checks of 1.4
+# The formal checks run on the patched copy of their SymbiYosys files, which
+# point at build/r14. The proofs of the match pipeline and of the statistics
+# cover units that no patch changes.
+R14_OWN_CHECKS := r14-check-floorplan r14-check-xprop r14-check-slvt r14-check-scan r14-check-counters \
+                  check-match check-stats r14-check-list r14-eqcheck r14-clock-report r14-gray-report \
+                  r14-worst-paths r14-check-writeback r14-check-list-env
+R14_REPORTS    := FINAL_NETLIST=$(R14_LAYOUT_DIR)/6_final.v FINAL_SPEF=$(R14_LAYOUT_DIR)/6_final.spef \
+                  REPORT_DIR=$(R14_LAYOUT_DIR)
+
+.PHONY: r14-own-checks $(R14_OWN_CHECKS)
+r14-own-checks:
+	@$(MAKE) --no-print-directory run-steps STEPS="$(R14_OWN_CHECKS)"
+
+r14-check-floorplan:
+	tclsh scripts/check_floorplan.tcl --start $(R14_LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(R14_LAYOUT_DIR)/6_final.def --settings $(FLOW_SETTINGS)
+
+r14-check-xprop:
+	scripts/check_xprop.sh --rtl-root $(R14_DIR) --out $(BUILD)/xprop/r14_rtl
+	scripts/check_xprop.sh --netlist $(R14_NETLIST) --out $(BUILD)/xprop/r14_netlist
+
+r14-check-slvt:
+	tclsh scripts/slvt_share.tcl $(R14_LAYOUT_DIR)/6_final.v
+
+r14-check-scan:
+	scripts/check_scan.sh $(R14_LAYOUT_DIR)/6_final.v --out $(BUILD)/scan/r14_final
+
+r14-check-counters:
+	@mkdir -p $(R14_DIR)/formal
+	sed -e 's#^rtl/#$(abspath $(R14_RTL_DIR))/#' -e 's#^tb/#$(abspath $(R14_DIR))/tb/#' \
+	  $(R14_DIR)/tb/counters_formal.sby > $(R14_DIR)/formal/counters_formal.sby
+	sby -f -d $(R14_DIR)/formal/counters $(R14_DIR)/formal/counters_formal.sby > $(R14_DIR)/formal/counters.log 2>&1 \
+	  || { tail -5 $(R14_DIR)/formal/counters.log; exit 1; }
+	@grep 'DONE' $(R14_DIR)/formal/counters.log
+
+r14-check-list:
+	@mkdir -p $(R14_DIR)/formal
+	sed -e 's#^rtl/#$(abspath $(R14_RTL_DIR))/#' -e 's#^tb/#$(abspath $(R14_DIR))/tb/#' \
+	  $(R14_DIR)/tb/list_formal.sby > $(R14_DIR)/formal/list_formal.sby
+	rm -rf $(R14_DIR)/formal/list_*/
+	@$(call run_task_proof,$(R14_DIR)/formal/list,$(R14_DIR)/formal/list_formal.sby,shape copy rest)
+
+r14-check-list-env: $(R14_DIR)/design.json
+	scripts/check_list_env.sh --design $(R14_DIR)/design.json --out $(BUILD)/list_env/r14
+
+# The synthesized netlist is proved against the RTL, and the final netlist
+# against the synthesized one.
+r14-eqcheck:
+	RTL_FILES="$(r14_rtl_files)" $(call run_eqcheck,r14_synth,$(R14_NETLIST),,$(R14_SYNTH_DIR))
+	RTL_FILES="$(r14_rtl_files)" $(call run_eqcheck,r14_final,$(R14_LAYOUT_DIR)/6_final.v,scan,$(R14_SYNTH_DIR),$(R14_NETLIST))
+
+r14-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(R14_REPORTS)
+
+r14-gray-report:
+	@$(MAKE) --no-print-directory gray-report $(R14_REPORTS)
+
+# A core_clk edge 1.0 ns after core_rst_n falls must see cfg_ready and odu_valid
+# at 0 (interface, Resets), which leaves the arc 1,000 - 355 ps of output budget.
+r14-worst-paths:
+	@RESET_ARC_PS=645 $(MAKE) --no-print-directory worst-paths $(R14_REPORTS) TIMING_EXTRA_SDC="$(R14_SDC)"
+
+r14-check-writeback:
+	scripts/check_writeback.sh --rtl $(R14_RTL_DIR) --out $(BUILD)/writeback/r14
+
+# Sign-off checks of 1.4
+# The frozen check compares the final layout with the floorplan of 1.0.
+.PHONY: r14-signoff-function r14-signoff-early r14-signoff-layout signoff-r14
+r14-signoff-function: $(R14_DIR)/design.json
+	signoff run signoff/ul_cwm_r14.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-r14-function
+
+r14-signoff-early: r14-place
+	signoff run signoff/ul_cwm_r14.toml --early $(R14_LAYOUT_DIR)/3_place_detail.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-r14-early
+
+r14-signoff-layout: r14-layout $(R14_DIR)/design.json $(LAYOUT_DIR)/1_floorplan.odb
+	signoff run signoff/ul_cwm_r14.toml --only routing,grid,slack,frozen -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-r14-layout
+
+# Whole sign-off of 1.4, with its views and own checks
+signoff-r14: r14 $(R14_DIR)/design.json $(LAYOUT_DIR)/1_floorplan.odb
+	@status=0; \
+	$(MAKE) --no-print-directory r14-views || status=1; \
+	signoff run signoff/ul_cwm_r14.toml -j $(SIGNOFF_FULL_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff-r14 || status=1; \
+	$(MAKE) --no-print-directory r14-own-checks || status=1; \
+	exit $$status
+
 # Released layouts
 # Each older release is held to the SHA-256 sum of its released final DEF,
-# which its release record states.
+# which its release record states. make check-released runs after the older
+# releases are rebuilt by hand (make eco2); neither CI nor make signoff runs it.
 .PHONY: check-released layout-reports
 check-released:
 	sha256sum --check --strict runs/released_defs.sha256
 
-# Router and flow reports of every release's last stage
+# Router and flow reports of the last stage of 1.4
 layout-reports:
-	scripts/check_layout_reports.sh $(LAYOUT_DIR)/6_final.rpt $(ECO_LAYOUT_DIR)/6_final.rpt \
-	  $(ECO2_LAYOUT_DIR)/6_final.rpt $(ECO3_LAYOUT_DIR)/6_final.rpt
+	scripts/check_layout_reports.sh $(R14_LAYOUT_DIR)/6_final.rpt
 
 # Steps of CI
-# The layouts are built one after another, since each ECO starts from the
-# routed database of the release before it. The sign-off layout checks run on
-# 1.3 alone. The older releases are held to their released final DEFs, and
-# every release's router and flow reports are read. The function checks of
-# all four designs, the early checks and the proofs of equivalence stay. The
-# own checks that read a layout run on 1.3 only, because the older layouts are
-# the released ones when their sums agree.
-CI_HELD      := check_floorplan clock-report gray-report worst-paths \
-                eco-check-floorplan eco-clock-report eco-gray-report eco-worst-paths \
-                eco2-check-floorplan eco2-clock-report eco2-gray-report eco2-worst-paths
-CI_CHECKS_10 := $(filter-out $(CI_HELD),$(OWN_CHECKS))
-CI_CHECKS_11 := $(filter-out $(CI_HELD) $(OWN_CHECKS),$(ECO_OWN_CHECKS))
-CI_CHECKS_12 := $(filter-out $(CI_HELD) $(OWN_CHECKS),$(ECO2_OWN_CHECKS))
-CI_CHECKS_13 := $(filter-out $(OWN_CHECKS) $(ECO2_OWN_CHECKS),$(ECO3_OWN_CHECKS))
-CI_STEPS = sources signoff-function eco-signoff-function eco2-signoff-function eco3-signoff-function \
-           route signoff-early eco-layout eco2-layout eco3-layout check-released layout-reports \
-           eco3-signoff-layout $(CI_CHECKS_10) $(CI_CHECKS_11) $(CI_CHECKS_12) $(CI_CHECKS_13)
+# CI builds release 1.4 from its sources through synthesis, placement, the
+# clock trees and routing to the final stage, and runs the sign-off command's
+# function checks, its early check on the placed design and its layout checks,
+# the router and flow reports, and every own check of 1.4.
+CI_STEPS = sources r14-signoff-function r14-layout r14-signoff-early layout-reports r14-signoff-layout \
+           $(R14_OWN_CHECKS)
 
-# Patched copies of every release, made once before the steps that read them
+# Patched copy of 1.4, and the floorplan of 1.0 that holds the frozen outside,
+# made once before the steps that read them
 .PHONY: sources
-sources: $(ECO_DIR)/design.json $(ECO2_DIR)/design.json $(ECO3_DIR)/design.json
+sources: $(R14_DIR)/design.json $(LAYOUT_DIR)/1_floorplan.odb
 
 # Lanes of CI
 # A step follows the one ahead of it in its lane, so that the lanes together
-# keep to the machine's cores: the layouts and 1.3's layout checks in one lane,
-# the function checks in two lanes of five jobs each, and the own checks in
-# lanes that start when their layout is ready.
-eco3-signoff-layout: SIGNOFF_JOBS := 8
-signoff-function eco-signoff-function eco2-signoff-function eco3-signoff-function: SIGNOFF_JOBS := 5
-CI_LANE_FUNCTION_A := sources signoff-function eco-signoff-function
-CI_LANE_FUNCTION_B := sources eco2-signoff-function eco3-signoff-function
-CI_LANE_LAYOUT     := sources route eco-layout eco2-layout eco3-layout eco3-signoff-layout
-CI_LANE_13_A       := eco3-layout layout-reports eco3-check-floorplan eco3-check-slvt eco3-check-counters \
-                      eco3-check-list eco3-clock-report eco3-gray-report eco3-worst-paths
-CI_LANE_13_B       := eco3-layout eco3-check-scan eco3-eqcheck eco3-check-xprop eco3-check-writeback \
-                      eco3-check-list-env
-$(call ci_chain,$(CI_LANE_FUNCTION_A))
-$(call ci_chain,$(CI_LANE_FUNCTION_B))
+# keep to the machine's cores: the function checks in one lane of six jobs, the
+# layout and its sign-off checks in another, and the own checks in lanes that
+# start when the layout is ready. The early check waits for the whole layout,
+# because it shares the placement stages.
+r14-signoff-layout: SIGNOFF_JOBS := 8
+r14-signoff-function: SIGNOFF_JOBS := 6
+CI_LANE_FUNCTION := sources r14-signoff-function check-match check-stats
+CI_LANE_LAYOUT   := sources r14-layout r14-signoff-layout
+CI_LANE_A        := r14-layout r14-signoff-early layout-reports r14-check-floorplan r14-check-slvt r14-check-counters \
+                    r14-check-list r14-clock-report r14-gray-report r14-worst-paths
+CI_LANE_B        := r14-layout r14-check-scan r14-eqcheck r14-check-xprop r14-check-writeback r14-check-list-env
+$(call ci_chain,$(CI_LANE_FUNCTION))
 $(call ci_chain,$(CI_LANE_LAYOUT))
-$(call ci_chain,$(CI_LANE_13_A))
-$(call ci_chain,$(CI_LANE_13_B))
-$(call ci_chain,route signoff-early $(CI_CHECKS_10))
-$(call ci_chain,eco-layout $(CI_CHECKS_11))
-$(call ci_chain,eco2-layout check-released $(CI_CHECKS_12))
+$(call ci_chain,$(CI_LANE_A))
+$(call ci_chain,$(CI_LANE_B))
 
 # Sign-off of the handed-off release
-# Every release is rebuilt to GDS, the three older final DEFs are held to their
-# released sums, and release 1.3 gets the whole sign-off with --record and its
-# own checks. make release then runs the release bars on the same layout.
-signoff: $(LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/6_final.gds $(ECO2_LAYOUT_DIR)/6_final.gds \
-         $(ECO3_LAYOUT_DIR)/6_final.gds $(ECO3_DIR)/design.json
-	@status=0; \
-	$(MAKE) --no-print-directory check-released || status=1; \
-	$(MAKE) --no-print-directory signoff-eco3 ECO_SIGNOFF_FLAGS=--record || status=1; \
-	exit $$status
+# Release 1.4 is built to GDS and gets the whole sign-off with --record and
+# its own checks. make release then runs the release bars on the same layout.
+# The older releases are signed off by make signoff-all, signoff-eco,
+# signoff-eco2 and signoff-eco3.
+signoff: r14 $(R14_DIR)/design.json
+	@$(MAKE) --no-print-directory signoff-r14 ECO_SIGNOFF_FLAGS=--record
 
-release: $(ECO3_LAYOUT_DIR)/6_final.gds $(ECO3_DIR)/design.json
-	signoff run signoff/ul_cwm_eco3.toml --release -j $(SIGNOFF_FULL_JOBS) --out $(BUILD)/signoff-eco3-release
+release: r14 $(R14_DIR)/design.json
+	signoff run signoff/ul_cwm_r14.toml --release -j $(SIGNOFF_FULL_JOBS) --out $(BUILD)/signoff-r14-release

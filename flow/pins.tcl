@@ -75,6 +75,35 @@ spread_pins [concat [ports_matching {odu_(ready|valid|sop|eop)}] [ports_matching
 set tod_names [concat [list tod_clk tod_rst_n] [ports_matching {tod_gray\[\d+\]}] [list {scan_in[9]} {scan_out[9]}]]
 spread_pins $tod_names east [expr {$core_y + $macro_halo}] [expr {$core_y + $band_height(south) - $macro_halo}]
 
+# Keep the pins of a frozen floorplan
+# A release laid out anew inside the frozen outline takes each pin's layer,
+# place and size from that floorplan's DEF, because the ToD pins follow the
+# south band, whose height follows the netlist.
+if {[info exists ::env(FROZEN_PINS_DEF)] && $::env(FROZEN_PINS_DEF) ne ""} {
+  set channel [open $::env(FROZEN_PINS_DEF)]
+  set def_text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units]
+      || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pins_text]} {
+    utl::error FLW 4 "$::env(FROZEN_PINS_DEF) holds no units or no pins."
+  }
+  set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;}
+  set kept 0
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pins_text] {
+    if {![dict exists $placed_pins $name]} {
+      continue
+    }
+    set location [list [expr {($x + ($x1 + $x2) / 2.0) / $def_units}] [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]]
+    set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr kept
+  }
+  if {$kept != [dict size $placed_pins]} {
+    utl::error FLW 5 "$::env(FROZEN_PINS_DEF) places $kept of [dict size $placed_pins] pins."
+  }
+  puts "Kept $kept pins of $::env(FROZEN_PINS_DEF)"
+}
+
 # Check that every port has a place
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -271,6 +271,30 @@ foreach section $sections {
                       [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
   }
 }
+# Time the core reset into the handshake outputs
+# cfg_ready and odu_valid fall with core_rst_n through a reset synchronizer's
+# asynchronous clear, an arc that the timer follows only when told to, so no
+# constraint can bound it. RESET_ARC_PS gives the arc's limit at SS.
+if {$mode eq "func" && [info exists ::env(RESET_ARC_PS)] && $::env(RESET_ARC_PS) ne ""} {
+  puts "worst paths: $mode, core reset into cfg_ready and odu_valid"
+  set ::sta_preset_clear_arcs_enabled 1
+  set arc_ps 0.0
+  set arc_ends 0
+  foreach output {cfg_ready odu_valid} {
+    foreach path_end [find_timing_paths -unconstrained -from [get_ports core_rst_n] -to [get_ports $output] \
+                        -path_delay max -scenes slow] {
+      set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+      set arc_ps [expr {max($arc_ps, $arrival)}]
+      incr arc_ends
+    }
+  }
+  puts $channel [format "core reset to cfg_ready and odu_valid at SS: %.1f ps (at most %s ps)" $arc_ps $::env(RESET_ARC_PS)]
+  if {$arc_ends != 2} {
+    lappend misses "reset_arc/func/SS found $arc_ends of 2 arcs"
+  } elseif {$arc_ps > $::env(RESET_ARC_PS)} {
+    lappend misses [format "reset_arc/func/SS %.1f ps, above %s ps" $arc_ps $::env(RESET_ARC_PS)]
+  }
+}
 foreach miss $misses {
   puts $channel "miss: $miss"
 }
