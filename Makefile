@@ -28,12 +28,14 @@ endif
 NETLIST  := $(SYNTH_DIR)/ul_cwm.v
 
 export FLOW_SETTINGS := flow/settings.tcl
-# Constraints that a release adds to both modes, read after SDC_FILE, and the
-# floorplan whose pins a release laid out anew keeps
-EXTRA_SDC       :=
-FROZEN_PINS_DEF :=
+# Constraints that a release adds to both modes, read after SDC_FILE, the
+# floorplan whose pins a release laid out anew keeps, and whether the ToD
+# fan-out sets each holding gate beside its synchronizer (flow/tod_fanout.tcl)
+EXTRA_SDC              :=
+FROZEN_PINS_DEF        :=
+TOD_GATES_AT_RECEIVERS :=
 
-export SYNTH_DIR LAYOUT_DIR SDC_FILE SDC_DIR NETLIST EXTRA_SDC FROZEN_PINS_DEF
+export SYNTH_DIR LAYOUT_DIR SDC_FILE SDC_DIR NETLIST EXTRA_SDC FROZEN_PINS_DEF TOD_GATES_AT_RECEIVERS
 export RTL_FILES := $(RTL_FILES)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/units.tcl flow/pins.tcl \
@@ -265,7 +267,7 @@ run_task_proof = status=0; \
 	sby -f --prefix $(1) $(2) > $(1).log 2>&1 || status=1; \
 	grep 'DONE' $(1).log; \
 	for task in $(3); do \
-	  result=$$(sed -n "s/.*\[$$(basename $(1))_$$task\] DONE (\([A-Z]*\).*/\1/p" $(1).log | tail -n 1); \
+	  result=$$(sed -n "s#.*\[$(1)_$$task\] DONE (\([A-Z]*\).*#\1#p" $(1).log | tail -n 1); \
 	  [ "$$result" = PASS ] || { echo "miss: task/$$task $${result:-no verdict}"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] || tail -5 $(1).log; \
@@ -1117,7 +1119,8 @@ R14_SDC        := constraints/tod_port_resets.sdc constraints/port_fixes.sdc
 r14_rtl_files = $$({ ls $(R14_RTL_DIR)/ul_cwm_pkg.sv; ls $(R14_RTL_DIR)/*.sv | grep -v '/ul_cwm_pkg\.sv$$' | sort; \
                   ls $(R14_RTL_DIR)/cells/*.sv | sort; } | tr '\n' ' ')
 R14_FLOW = SYNTH_DIR=$(R14_SYNTH_DIR) LAYOUT_DIR=$(R14_LAYOUT_DIR) NETLIST=$(R14_NETLIST) \
-           RTL_FILES="$(r14_rtl_files)" EXTRA_SDC="$(R14_SDC)" FROZEN_PINS_DEF=$(LAYOUT_DIR)/1_floorplan.def
+           RTL_FILES="$(r14_rtl_files)" EXTRA_SDC="$(R14_SDC)" FROZEN_PINS_DEF=$(LAYOUT_DIR)/1_floorplan.def \
+           TOD_GATES_AT_RECEIVERS=1
 
 .PHONY: r14-rtl r14-synth r14-place r14-layout r14
 r14-rtl: $(R14_DIR)/rtl.sha $(LAYOUT_DIR)/1_floorplan.odb

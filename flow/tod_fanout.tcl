@@ -84,6 +84,7 @@ proc arrival_pin {inst} {
 }
 
 set inserted 0
+set moved_gates 0
 foreach inst $receivers {
   set pin [arrival_pin $inst]
   if {$pin eq ""} {
@@ -111,6 +112,29 @@ foreach inst $receivers {
   }
   $wire setDoNotTouch 1
   $buffer setDoNotTouch 1
+
+  # Move a holding gate beside its flop
+  # Left where the placer put it, the gate can sit beside the capture region
+  # and drive the long wire itself, which repair then chains with weak
+  # inverters. TOD_GATES_AT_RECEIVERS sets it beside the flop, so that the
+  # buffer drives the wire, and keeps it.
+  # The gate joins the flop's region, or legalization would take it back.
+  set gate [$pin getInst]
+  if {[info exists ::env(TOD_GATES_AT_RECEIVERS)] && $::env(TOD_GATES_AT_RECEIVERS) eq "1"
+      && [$gate getName] ne [$inst getName]} {
+    set gate_group [$gate getGroup]
+    set flop_group [$inst getGroup]
+    if {$gate_group ne "NULL"} {
+      $gate_group removeInst $gate
+    }
+    if {$flop_group ne "NULL"} {
+      $flop_group addInst $gate
+    }
+    $gate setLocation $x $y
+    $gate setDoNotTouch 1
+    incr moved_gates
+  }
   incr inserted
 }
 puts "ToD fan-out buffers: $inserted, beside the capture region ($box_x0 $box_y0) ($box_x1 $box_y1)"
+puts "ToD holding gates moved beside their flops: $moved_gates"

@@ -283,8 +283,8 @@ if {$mode eq "func" && [info exists ::env(RESET_ARC_PS)] && $::env(RESET_ARC_PS)
   foreach output {cfg_ready odu_valid} {
     foreach path_end [find_timing_paths -unconstrained -from [get_ports core_rst_n] -to [get_ports $output] \
                         -path_delay max -scenes slow] {
-      set arrival [get_property [lindex [get_property $path_end points] end] arrival]
-      set arc_ps [expr {max($arc_ps, $arrival)}]
+      set arc_arrival [get_property [lindex [get_property $path_end points] end] arrival]
+      set arc_ps [expr {max($arc_ps, $arc_arrival)}]
       incr arc_ends
     }
   }
