@@ -299,7 +299,7 @@ foreach miss $misses {
   puts $channel "miss: $miss"
 }
 if {[llength $misses] > 0} {
-  puts $channel "FAIL [llength $misses] kinds of ends with negative slack in mode $mode"
+  puts $channel "FAIL [llength $misses] misses in mode $mode"
 } else {
   puts $channel "PASS no negative slack in mode $mode"
 }
