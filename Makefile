@@ -267,7 +267,7 @@ run_task_proof = status=0; \
 	sby -f --prefix $(1) $(2) > $(1).log 2>&1 || status=1; \
 	grep 'DONE' $(1).log; \
 	for task in $(3); do \
-	  result=$$(sed -n "s#.*\[$(1)_$$task\] DONE (\([A-Z]*\).*#\1#p" $(1).log | tail -n 1); \
+	  result=$$(sed -n "s|.*\[$(1)_$$task\] DONE (\([A-Z]*\).*|\1|p" $(1).log | tail -n 1); \
 	  [ "$$result" = PASS ] || { echo "miss: task/$$task $${result:-no verdict}"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] || tail -5 $(1).log; \
