@@ -11,14 +11,14 @@ page gives what you need to place, connect, time and power it. What the
 block does at its ports is given in the interface of ul_cwm, and how it is
 built in the specification of ul_cwm.
 
-This page describes release 1.3, the third functional ECO of release 1.0, in
-which a port reset leaves the port's copy of the time valid. The ECOs changed
-no port, pin or outline, so the abstract is the same for every release, and
-only the timing models and the figures differ. Release 1.3 is not signed off
-(README, Status): its setup at SS misses by 86.4 ps, and its own figures
-are in run 23's record. The tables of the last section still hold release 1.1's
-figures of run 16, the closing sign-off of commit b759879, and the project's
-own reports on that ECO's layout, except where a table names another run.
+This page describes release 1.4, which repairs seven defects of release 1.3
+at the ports and is laid out anew inside the frozen outline. Every release
+keeps the ports, pins and outline of release 1.0, so the abstract is the same
+for every release, and only the timing models and the figures differ. The
+tables of the last section still hold release 1.1's figures of run 16, the
+closing sign-off of commit b759879, and the project's own reports on that
+ECO's layout, except where a table names another run. Release 1.4's own
+figures are in run 24's record.
 
 Placing the block
 -----------------

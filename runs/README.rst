@@ -31,6 +31,7 @@ Run  Stage reached  Commit                  WNS ps    TNS ns  Hold ps  Overflow 
 21   sign-off, 1.2  b92cf77, 7a7f2b0        +9.0      0       +1.4     210 (grt)  0       43,396
 22   sign-off, 1.3  899fea9                 -28.9     -0.058  +1.9     2,907 grt  0       43,423
 23   sign-off, 1.3  2de151e (0cbecda flow)  -86.4     -0.700  +0.4     2,416 grt  0       43,429
+24   sign-off, 1.4  0817586                 +6.8      0       +2.3     20 (grt)   0       43,162
 ===  =============  ======================  ========  ======  =======  =========  ======  =========
 
 Run 01 is at 48 contexts, run 02 at 12. Run 09's figures are the flow's
@@ -54,3 +55,6 @@ cleared.
 Run 23 is the whole sign-off of the second layout of 1.3 with ``--record``;
 its overflow is that of the ECO's incremental global route, which the router
 cleared.
+Run 24 is the whole sign-off of release 1.4, laid out anew, with
+``--record``; its overflow is that of the flow's global route, which detailed
+routing cleared.
